@@ -396,7 +396,8 @@ Resets
      - Minimum length
      - What it does alone
    * - ``rst_n``
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles, and 20 ns in ``test_mode`` (two periods of the
+       shift phases)
      - every ``clk`` domain register of the top and the slices, including
        queues, spill pointers, counters and configuration, returns to its
        reset value; postings in flight are lost; each slice then clears its

@@ -1,0 +1,531 @@
+Specification
+=============
+
+The block accumulates per-document scores for one query of the search
+accelerator. Postings (document ID, score increment, term tag) arrive four to
+a beat. Each ID is hashed to one of four table slices and to a home line in
+that slice. The slice adds the increment to the entry that holds the ID, or
+inserts the ID into the first empty slot of the line. At the end of the query
+the four tables and the spill buffer are drained, table entries are filtered
+against a minimum score, and the survivors go out as candidates.
+
+We build it in ASAP7 at 800 MHz as a top level, ``hacc_top``, with four
+identical hardened partitions, ``hacc_slice`` (instances ``u_slice0`` to
+``u_slice3``), one slice each. The block holds about 100,000 placed cells and
+34 macros. The ports, encodings and registers are specified in the Interface
+document, and this page does not repeat its tables.
+
+Units
+-----
+
+The top level's units, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``hacc_ingress``
+     - input register, slot decode and the command barrier
+   * - ``hacc_hash`` (four)
+     - XOR-matrix hash of each slot's ID into 2 slice bits and 7 line bits
+   * - ``hacc_crossbar``
+     - 4x4 routing of slots to slices, with one 8-entry queue per slice
+   * - ``hacc_spill``
+     - spill buffer of two 256x64 single-port banks with their arbiters
+   * - ``hacc_drain``
+     - merge of the slices' drain streams and the spill buffer, minimum-score
+       filter, packing four candidates to a beat
+   * - ``hacc_config``
+     - configuration registers, status counters and the response builder
+   * - ``hacc_feat_pipe``
+     - the 544-bit feature-fetch through-bus, two register stages without reset
+   * - ``hacc_test``
+     - TAP, MBIST sequencer, the spill banks' MBIST engine, shift phase
+       generator, clock muxes and reset synchronizers
+
+Each partition contains ``hacc_slice_in`` (input register), ``hacc_probe``
+(the probe pipeline), ``hacc_table`` (eight bank wrappers with their MBIST
+muxes), ``hacc_slice_drain`` (the drain sweep and the table clear) and
+``hacc_slice_mbist`` (a March engine on all eight banks).
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Period or length
+     - Use
+   * - ``clk``
+     - clock
+     - 1.25 ns
+     - core clock, the HBM3 pin rate over eight, port on the north edge
+   * - ``scan_clk``
+     - clock
+     - 2.0 ns
+     - test clock, port on the south edge, clocks only the phase generator
+   * - ``scan_phase0`` to ``scan_phase4``
+     - generated clocks
+     - 10 ns, high for 2 ns
+     - shift and capture clocks, rising 2 ns apart. Phase 0 clocks the top
+       and phase k+1 clocks ``u_slice<k>``
+   * - ``tck``
+     - clock
+     - 20 ns
+     - TAP clock, asynchronous to ``clk`` and ``scan_clk``
+   * - ``func``
+     - mode
+     -
+     - ``test_mode`` 0, all domains on ``clk``, MBIST runs here
+   * - ``shift``
+     - mode
+     -
+     - ``test_mode`` 1 and ``scan_en`` 1, each domain on its phase
+   * - ``capture``
+     - mode
+     -
+     - ``test_mode`` 1 and ``scan_en`` 0, on the same phases as shift. Each
+       domain captures once per 10 ns
+   * - ``rst_n``
+     - reset
+     - at least 8 ``clk`` cycles
+     - active low, asserted asynchronously, resets the ``clk`` domains
+   * - ``trst_n``
+     - reset
+     - at least 1 ``tck`` cycle
+     - active low, asserted asynchronously, resets the TAP
+
+A clock mux per domain selects ``clk`` when ``test_mode`` is 0 and the
+domain's phase when it is 1. The partition has a single clock port, ``clk``,
+and its constraints name the clock on that port ``clk`` in all three modes,
+with a period of 1.25 ns in ``func`` and 10 ns in ``shift`` and ``capture``.
+
+Postings, commands and candidates
+---------------------------------
+
+Each 64-bit slot of a ``post_data`` beat is decoded by its 8-bit tag. Tag
+8'h00 is an empty slot, 8'hFF is a command and any other tag is a posting with
+a 32-bit ID and a 24-bit increment. A posting with a zero increment is
+discarded at the ingress, which means no stored score is ever zero. Commands
+write a register, read a register or end the query, and each is answered by
+one response beat on ``cand_*``.
+
+Each 64-bit slot of a candidate beat carries an ID, a 31-bit score and a
+partial flag. Because a stored score is never zero, score 0 marks the other
+slot kinds: an empty slot in the last beat of a query, and in slot 0 a
+response or the end-of-query beat. The exact bit fields, opcodes and status
+codes are given in the Interface document, sections Posting slots, Commands
+and Candidate and response beats.
+
+Every command is a barrier. The ingress splits a beat at a command, and the
+command takes effect only after all postings ahead of it have been written (to
+a table or to the spill buffer, or dropped) and all slices report ``idle``.
+Slots behind it are hashed no earlier than the cycle after it takes effect.
+END_QUERY also holds everything behind it until its end-of-query beat has been
+accepted on ``cand_*``. A posting right behind it therefore belongs to the
+next query and finds an empty table.
+
+Configuration registers
+-----------------------
+
+The registers hold the block identifier, the nine hash row masks, the probe
+limit (lines a posting probes before it spills), the minimum score for table
+candidates, a status bit for an active query and three counters (postings
+accepted, spilled and dropped in the current query). The hash masks and the
+probe limit can be written only between queries, that is after reset or an
+end-of-query beat and before the first posting. A write during a query is
+refused with an error response. Changing either in mid-query would send later
+postings of an ID to another line or slice, splitting its score between a
+table entry and partial sums or stranding it below the filter. The register
+map, reset values and access rules are in the Interface document, section
+Registers.
+
+Pipeline and latency
+--------------------
+
+A posting accepted on ``post_*`` without contention is written to its bank at
+edge 8, counted from the accepting edge. The limit is 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - input register
+   * - 1
+     - hash register
+   * - 2
+     - crossbar source register
+   * - 3
+     - slice queue write
+   * - 4
+     - queue output register, which drives the partition port
+   * - 5
+     - partition input register
+   * - 6
+     - bank samples the read address
+   * - 7
+     - compare, add and select registered
+   * - 8
+     - bank samples the write
+
+The two spare cycles are kept for a wire stage in case the crossbar cannot
+reach the far slices in one cycle.
+
+Probe pipeline
+--------------
+
+A probe reads one line, the same address in all eight banks. In the next cycle
+the eight IDs are compared with the posting's ID, the first match or else the
+lowest-numbered empty slot is selected, and the new word is registered for the
+write. A posting that hits an entry updated in the cycle before must see the
+new score, so compare, add and select form a one-cycle loop. To make it fit we
+add the increment to all eight slot scores in parallel with the compare and
+select one of the sums afterwards. Scores saturate at 2^31-1.
+
+A probe compares in the cycle after the edge that sampled its read address.
+Two writes to the line can be missing from the bank data at that point. One
+was registered on that same edge and reaches the bank only on the next edge.
+The other was taken by the bank on that edge, where a read and a write to one
+address meet. The compare stage therefore merges both write registers into the
+bank data, newest first, before it compares. For example, when two postings of
+one ID follow each other, the second takes the score from the first one's
+write register and not from the bank. With this two-deep merge no probe works
+on a stale line, and no result depends on what the macro returns for a read
+and a write to one address in one cycle.
+
+If the line holds the ID or an empty slot, the new word is written. If the
+line is full without a match, the posting goes back to the read stage with the
+next line (modulo 128). If it is full and the posting has reached the probe
+limit, the posting moves to the slice's spill output, where ``spill_valid``
+holds it until ``spill_ready`` takes it.
+
+A posting never waits in the compare stage. If the spill output is still
+occupied when a posting needs it, the posting is replayed to the read stage
+for the same line and tries again when it comes round. Re-probes and replays
+take the read stage ahead of new requests, which wait in the input register
+with ``req_ready`` low and hold no bank data. Every posting therefore moves
+from the read stage to the compare stage in consecutive cycles, and the
+two-deep merge always covers the writes it could have missed. If the compare
+stage could stall instead, a posting held behind a blocked spill would see its
+merge expire and write back an old score, and an increment would be lost.
+
+Postings of different IDs in flight may be placed in either order. Suppose
+line 17 has one empty slot, ID X is re-probing from line 16 and ID Y has its
+home at line 17. Either may take the slot, and the other moves on to line 18
+and, at the probe limit, spills. The reference model accepts any such outcome
+and checks each ID's total, the filtering and the partial flag. For each ID,
+all postings of a query land in one table entry or all of them spill. That
+holds because entries are never removed during a query, all postings of one ID
+walk the same lines, and the merge gives each probe the current line.
+
+Spill buffer and drain
+----------------------
+
+Spill bank 0 serves slices 0 and 1, and bank 1 serves slices 2 and 3. Each
+bank is fed through a short FIFO with round-robin arbitration between its two
+slices. When a bank is full its slices spill into the other bank, and when
+both are full a spilled posting is dropped and counted. Spills from two or
+four slices in one cycle are taken in turn.
+
+At END_QUERY each slice sweeps its 128 lines, sends the valid entries two to a
+beat and writes each line back as empty after reading it, which leaves a clear
+table for the next query. During a sweep no probe is in flight, because the
+command barrier has emptied the pipeline, and the sweep owns the read port.
+The drain merges the four slices' streams with the spill buffer, drops table
+entries below MIN_SCORE and packs four candidates to a beat. Spill entries
+bypass the filter and carry the partial flag. The spill pointers are reset
+once the spill buffer has been read out, and the end-of-query beat follows the
+last candidate. ``idle`` is low while a slice sweeps, clears its table or runs
+MBIST.
+
+Throughput
+----------
+
+Peak input is four postings a cycle, and the sustained workload at half
+occupancy must average 3. A simple queue model of the ingress with four
+postings offered a cycle, random slices and 3 to 10% re-probes accepts 3.15 to
+3.4 a cycle with 8-entry queues, 3.4 to 3.6 with 16 entries and 2.8 to 3.0
+with 4. We take 8 entries, which keeps the top near its cell estimate. The
+testbench's workload run measures the real figure, and the queues grow if it
+falls short.
+
+Memories and probe width
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size
+     - Use
+     - Count
+     - Wrapper
+   * - ``fakeregfile_128x64`` (1R1W)
+     - 8.36 x 33.6 um
+     - table banks, one word is ``{valid, score[30:0], id[31:0]}``
+     - 8 per slice, 32 in all
+     - ``hacc_ram_1r1w_128x64``
+   * - ``fakeram_256x64`` (single port)
+     - 16.72 x 42.0 um
+     - spill buffer
+     - 2
+     - ``hacc_ram_sp_256x64``
+
+The PDK's Verilog for the register file has the ports of a single-port RAM, so
+the testbench uses a model written against its LEF and Liberty. Both macros'
+Liberty views are typical only. Figures that rest on them are estimates and
+carry a 10% derate. Clock gates, clock muxes and synchronizers also sit behind
+wrappers.
+
+``PROBE_WIDTH`` is the number of slots per line, from 4 to 8. A slice has one
+bank per slot, and the block holds 4 x ``PROBE_WIDTH`` + 2 macros. We plan on
+8 (34 macros). The first synthesis counts the cells by unit against the
+estimates of 21,000 per partition and 16,000 in the top, and the width is set
+to the value that comes nearest to them. The run record of the first synthesis
+gives the count and the width chosen, and the sizes below are redone from it.
+
+Resets
+------
+
+``rst_n`` resets all registers of the ``clk`` domains, in the top and in the
+slices. Postings in flight are lost, and the queues, spill pointers, counters
+and configuration return to their reset values. A running MBIST stops. The
+TAP, the phase generator and the through-bus are not affected.
+
+Each domain has a reset synchronizer whose two flops clear asynchronously. The
+synchronized reset falls as soon as ``rst_n`` is asserted and rises two
+``clk`` edges after ``rst_n`` is released. Core registers use synchronous
+resets because ASAP7's scan flops have no asynchronous reset, so each needs
+one rising edge of ``clk`` while its synchronized reset is low. A clock gate
+in front of registers that have a reset value must be open while that reset is
+low. The minimum length of 8 ``clk`` cycles gives that edge in all domains
+with a wide margin, even for a pulse that begins just after an edge. The
+slices' clear follows by itself after release. Each slice sweeps its 128 lines
+and writes them empty with ``req_ready`` low, and ``post_ready`` stays low
+until all four are clear (about 140 cycles). The clear starts from the reset
+state and does not depend on how long ``rst_n`` was held.
+
+While ``rst_n`` is low, ``post_ready`` and ``cand_valid`` are low. In the
+first cycle after it rises they are still low, because the synchronizers hold
+reset for two more edges and the clear then follows. An MBIST start bit held
+high across ``rst_n`` does not start a new run, because an engine re-arms only
+after it has seen start low.
+
+``trst_n`` clears the TAP's flops asynchronously. The TAP is in
+Test-Logic-Reset, with IDCODE selected and the MBIST start bit low, as soon as
+``trst_n`` is asserted, whether ``tck`` is running or not. One ``tck`` cycle
+is therefore ample. The ``clk`` side sees the start bit fall through its
+two-flop synchronizer two edges later and stops any running engine. The slices
+then clear their tables before ``req_ready`` rises again. The start bit stays
+low until the TAP writes it again, which takes many ``tck`` cycles, so the
+``clk`` side does not rely on ``trst_n`` itself staying low. The ``clk``
+domains are otherwise untouched.
+
+In ``test_mode`` the reset synchronizers are bypassed and the tester drives
+the core's reset directly. There the minimum length is 20 ns, two periods of
+the shift phases, so that every domain sees one rising edge of its phase
+while the reset is low, whatever its offset. ``rst_n`` has no path to the phase generator.
+
+Scan, MBIST and the TAP
+-----------------------
+
+The top and each partition shift on a separate phase, which spreads the shift
+current over five edges in each 10 ns. The phase generator is a five-flop
+one-hot ring on ``scan_clk``. It is held in reset while ``test_mode`` is 0 and
+is released through a synchronizer on ``scan_clk`` when ``test_mode`` rises. A
+pattern that pulses ``rst_n`` therefore never disturbs the phases. An
+assertion in the generator checks that exactly one phase is high. Paths
+between domains in capture are timed from phase to phase, and their hold is
+met by construction because no two phases rise together.
+
+Every flop is on a scan chain except the TAP, the phase generator, the first
+stage of each two-flop synchronizer and the reset synchronizers, whose flops
+have an asynchronous clear. Each domain has eight chains balanced by length,
+40 in all. ASAP7's scan flop has only an inverted output, so the chains
+invert. Clock gates take ``scan_en`` on their test enable.
+
+MBIST runs at speed on ``clk`` in ``func``. Each slice runs a March C- test on
+its eight banks in parallel and the top runs one on the spill banks, which
+sets the length of a run at about 2,600 cycles. The TAP (IEEE 1149.1, with
+BYPASS, IDCODE and the MBIST control and status registers) starts the run
+through a synchronizer into the ``clk`` domain. An engine starts on a rising
+edge of the synchronized start and re-arms only after it has seen start low.
+
+MBIST starts only between queries, with the slice queues, the slices, the
+drain and the spill buffer empty. A start at any other time is refused. The
+refused bit and done rise in the TAP's status register, fail stays 0 and
+nothing else changes. A run in mid-query would overwrite the banks under live
+spill pointers, the drain would then send test data as candidates and false
+control beats, and the query's scores would be lost. While a run is active
+``post_ready`` and ``req_ready`` are low. When an engine stops, at the end of
+a run or because start fell, its slice clears the table and the spill buffer
+is left empty before traffic resumes.
+
+Only done is synchronized back into ``tck``. The fail and refused bits are
+held stable from before done rises and are read only once the synchronized
+done is 1. A separate synchronizer for fail could resolve differently from the
+one for done in the same ``tck`` cycle and report a pass on a failing macro.
+
+Floorplan
+---------
+
+The die is a rectangle near 2.5:1 with its long side east to west, along the
+through-bus. The four partitions stand in one row from west to east, with
+plain channels of at most 12 um between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North strip
+     - ingress and hash at the centre under the ``post_*`` pins, the crossbar
+       trunk along the strip, each slice queue above its partition, drain and
+       configuration at the centre under the ``cand_*`` pins
+   * - West and east columns
+     - spill bank 0 with its arbiter in the north-west and bank 1 in the
+       north-east, through-bus stage 1 along the west edge and stage 2 along
+       the east edge
+   * - South strip
+     - TAP, phase generator, clock muxes, reset synchronizers, MBIST
+       sequencer and the test pins
+   * - Channels
+     - repeaters for the through-bus
+
+In each partition the eight banks stand in two columns of four. The register
+file's pins are on its west edge, so the west column is mirrored and the pins
+of both columns face the compare logic in the middle. The input register and
+the queue interface sit along the partition's north edge, with the signal
+pins. Test pins are on its south edge.
+
+Partitions route on M1 to M5 and have their supply pins on M5. The top routes
+signals on M1 to M7, and the through-bus crosses the partitions on M6. M8 and
+M9 carry power alone. The bumps form an array at 50 um pitch with VDD and VSS
+alternating, which puts each rail's bumps 100 um apart along a row. For
+sign-off each bump is modelled as supply sources at the points where the M9
+straps pass under its pad. We take the pad as 16 um wide, which is an
+assumption until the package drawing gives it.
+
+The core clock enters on the north edge. The top's tree delivers it to each
+partition's ``clk`` pin early by that partition's insertion delay, so
+registers on both sides of a partition boundary see about the same arrival.
+Bank clock pins are balanced early against the flops that drive the bank
+inputs, which absorbs the macros' 50 ps hold time without long chains of hold
+buffers.
+
+Sizes
+-----
+
+These sizes are a first cut and are redone from the first synthesis. A
+partition has 21,000 cells at about 0.13 um² each (2,730 um²) and eight banks
+of 281 um² (2,250 um²), about 5,000 um² in all, which is 9,600 um² at 52%
+utilization. A bank column of four is 134.4 um tall, which sets the
+partition's height at about 140 um and its width at about 69 um.
+
+Four partitions and three 12 um channels span 312 um. The north strip holds
+about 2,200 um² of cells (the queues, the ingress, hash and drain registers
+and the hash logic). At 18 um over those 312 um it is near 40% utilized, with
+the centre denser. The strip is mostly flops, which are well above the average
+cell size. Its area therefore does not follow from the top's cell count at
+0.13 um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the die height
+     - um
+   * - partition
+     - 140
+   * - north strip
+     - 18
+   * - south strip
+     - 8
+   * - core margin, north and south
+     - 4
+   * - die
+     - 170
+
+At 2.5:1 the die is then about 425 um wide, and the west and east columns come
+out about 56 um wide each. The top's logic fills only a small part of its
+area, which follows from the outline target, and the spare area carries decap.
+
+Budgets
+-------
+
+The external delays leave the following part of the 1.25 ns period inside the
+block, and each port has its register next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Left inside
+   * - ``post_valid``, ``post_data``
+     - 450 ps input
+     - 800 ps
+   * - ``post_ready``
+     - 500 ps output
+     - 750 ps
+   * - ``cand_valid``, ``cand_data``
+     - 500 ps output
+     - 750 ps
+   * - ``cand_ready``
+     - 450 ps input
+     - 800 ps
+   * - ``feat_in``
+     - 600 ps input
+     - 650 ps
+   * - ``feat_out``
+     - 600 ps output
+     - 650 ps
+
+The requirements give one figure for each fabric stream. We read them as the
+fabric's launch and capture times, so ``post_ready`` takes the output figure
+and ``cand_ready`` the input figure. Between its two stages the through-bus
+crosses the die in one cycle on M6, with repeaters in the channels.
+
+Static IR drop may be at most 3% per rail at 1.25 times the power of the
+heavier workload. Static drop scales with current, so at the workload's power
+the limit is 3% / 1.25 = 2.4%. The partition is fed over its whole M5 grid,
+and earlier ASAP7 blocks dropped about 0.2% inside. The top carries the
+current from sparse bumps on thin M9. We therefore give 0.3% to the partition
+and 2.1% to the top, since the two drops add. The power includes 1.5 mW per
+register file and 0.8 mW per spill bank. The shift workload's power goes
+through the same grid in the project's IR script.
+
+The phases rise 2 ns apart at the generator and must reach their flops at
+least 1.5 ns apart, which leaves 0.5 ns for differences in insertion delay
+between the domains. Hold buffers stay under 8% of the cell area and SLVT
+cells at most 35% of the cells, both counted on each level's final netlist.
+
+What measures each target
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured by
+   * - periods, uncertainty, port budgets, setup and hold in all modes at SS
+       and FF
+     - sign-off timing at both levels, and the project's flat timing script
+       across the hierarchy
+   * - layers
+     - sign-off routing
+   * - IR at the functional workload
+     - sign-off IR at both levels, with the bump sources
+   * - IR at the shift workload, Vt mix, hold-buffer area, utilization,
+       outline, channels, pin edges, phase separation
+     - the project's scripts, run with the full sign-off build
+   * - throughput of 3 at half occupancy
+     - the testbench's workload run (``FIGURE sustained_rate``)
+   * - latency of 10 cycles
+     - an assertion in the testbench
+   * - scan shift through all chains, MBIST and TAP on the final netlists
+     - the project's scan script and the testbench's gate-level runs
