@@ -1,0 +1,183 @@
+# Builds of the sparse hash score accumulator
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+.PHONY: help FORCE
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+include tools/flow.mk
+-include flow/hacc_top/rules.mk
+
+help:
+	@echo "make slice-synth    synthesize hacc_slice into $(SLICE)/synth.v"
+	@echo "make slice-place    floorplan, scan and placement of hacc_slice"
+	@echo "make slice-views    abstract and timing views of the placed hacc_slice"
+	@echo "make slice-early    early sign-off of the placed hacc_slice"
+	@echo "make slice-clean    remove the partition's build"
+
+FORCE:
+
+# A stamp is rewritten only when the content of its inputs changes, so that a
+# step reruns after an edit and not after a change of file dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+# Partition hacc_slice
+
+SLICE := $(BUILD)/hacc_slice
+SLICE_WORK := $(BUILD)/flow_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/hacc_slice/base
+SLICE_LAYOUT_REPORTS := $(SLICE_WORK)/reports/asap7/hacc_slice/base
+SLICE_CONFIG := flow/hacc_slice/config.mk
+
+SLICE_INCLUDE := rtl
+SLICE_RTL := $(addprefix rtl/,hacc_pkg.sv hacc_clock_gate.sv hacc_ram_1r1w_128x64.sv \
+  hacc_slice_in.sv hacc_probe.sv hacc_table.sv hacc_slice_drain.sv hacc_slice_mbist.sv \
+  hacc_slice.sv)
+SLICE_SDC ?= constraints/hacc_slice_flow.sdc
+
+# Cells at the three thresholds. DFFHQx4 has no scan twin, and the
+# asynchronous flop none either, so neither may be chosen.
+SLICE_VT := LVT RVT SLVT
+slice_cell_libs = $(foreach vt,$(SLICE_VT),$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_,\
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+SLICE_CELL_LIBS := $(call slice_cell_libs,SS)
+SLICE_MACRO_LIBS := $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+SLICE_TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+SLICE_CELL_LEFS := $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeregfile_128x64.lef
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQNx1_*
+
+.PHONY: slice-synth slice-place slice-views slice-early slice-clean
+
+# synthesis
+slice-synth: $(SLICE)/synth.v
+
+$(SLICE_WORK)/synth.stamp: FORCE
+	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth_slice.tcl,$(SLICE_DONT_USE) $(SLICE_CELL_LIBS))
+
+$(SLICE)/synth.v: $(SLICE_WORK)/synth.stamp flow/hacc_slice/synth_report.tcl
+	@mkdir -p $(SLICE)
+	$(call synthesize_slice,$@,$(SLICE))
+	@SLICE_CELL_LIBS='$(SLICE_CELL_LIBS)' SLICE_MACRO_LIBS='$(SLICE_MACRO_LIBS)' \
+	SLICE_TECH_LEF=$(SLICE_TECH_LEF) SLICE_CELL_LEFS='$(SLICE_CELL_LEFS)' \
+	SLICE_NETLIST=$@ SLICE_CELL_COUNT=$(SLICE)/synth_cells.txt \
+	  $(call layout_script,flow/hacc_slice/synth_report.tcl,$(SLICE)/synth_report.log)
+	@cat $(SLICE)/synth_cells.txt
+
+# Layout stages. Each reruns when its own inputs change or the stage before
+# it ran, and starts from the database that the stage before saved.
+# $(1) stage, $(2) stage before, $(3) inputs, $(4) steps of the flow
+define slice_stage
+$(SLICE_WORK)/$(1).stamp: $(3) FORCE
+	$$(call content_stamp,$(SLICE_CONFIG) $(3))
+
+$(SLICE_WORK)/$(1).done: $(SLICE_WORK)/$(1).stamp $(if $(2),$(SLICE_WORK)/$(2).done)
+	$(4)
+	@touch $$@
+endef
+
+slice_import = mkdir -p $(SLICE_RESULTS) \
+  && cp $(SLICE)/synth.v $(SLICE_RESULTS)/1_2_yosys.v \
+  && cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc \
+  && $(call slice_layout,do-1_synth do-2_1_floorplan)
+
+$(eval $(call slice_stage,floorplan,,$(SLICE)/synth.v $(SLICE_SDC) \
+  flow/hacc_slice/floorplan.tcl flow/hacc_slice/pin_order.tcl flow/hacc_slice/scan_swap.tcl,\
+  $(slice_import)))
+$(eval $(call slice_stage,macros,floorplan,flow/hacc_slice/macro_place.tcl,\
+  $(call slice_layout,do-2_2_floorplan_macro)))
+$(eval $(call slice_stage,taps,macros,,\
+  $(call slice_layout,do-2_3_floorplan_tapcell)))
+$(eval $(call slice_stage,grid,taps,flow/hacc_slice/pdn.tcl,\
+  $(call slice_layout,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)))
+$(eval $(call slice_stage,stitch,grid,flow/hacc_slice/scan_stitch.tcl,\
+  $(call slice_layout,do-3_1_place_gp_skip_io do-3_2_place_iop)))
+$(eval $(call slice_stage,place,stitch,,\
+  $(call slice_layout,do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)))
+
+slice-place: $(SLICE)/placed.odb $(SLICE)/placed.png
+
+# placed database, its DEF and the timing in func mode
+SLICE_FUNC_SDC ?= constraints/hacc_slice_func.sdc
+
+$(SLICE)/placed.odb: $(SLICE_WORK)/place.done flow/hacc_slice/place_report.tcl
+	cp $(SLICE_RESULTS)/3_place.odb $@
+	cp $(SLICE_RESULTS)/scan_chains.txt $(SLICE)/scan_chains.txt
+	@SLICE_CELL_LIBS='$(SLICE_CELL_LIBS)' SLICE_MACRO_LIBS='$(SLICE_MACRO_LIBS)' \
+	SLICE_DB=$@ SLICE_DEF=$(SLICE)/placed.def SLICE_SDC=$(SLICE_FUNC_SDC) SLICE_RC=$(ASAP7)/setRC.tcl \
+	SLICE_TIMING_REPORT=$(SLICE)/place_timing.rpt \
+	  $(call layout_script,flow/hacc_slice/place_report.tcl,$(SLICE_WORK)/place_report.log)
+	@head -4 $(SLICE)/place_timing.rpt
+
+$(SLICE)/placed.png: $(SLICE)/placed.odb flow/hacc_slice/picture.tcl
+	@SLICE_TECH_LEF=$(SLICE_TECH_LEF) SLICE_CELL_LEFS='$(SLICE_CELL_LEFS)' \
+	SLICE_DEF=$(SLICE)/placed.def SLICE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/hacc_slice/picture.tcl > $(SLICE_WORK)/picture.log 2>&1
+
+# Views for the top, one session a corner. The SDC loses its set_driving_cell
+# lines, which would add the input driver's delay to every arc of the model.
+SLICE_CORNERS := slow fast typical
+slice_corner_libs = $(call slice_cell_libs,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)))
+
+SLICE_VIEW_FILES := $(SLICE)/views/hacc_slice.lef \
+  $(foreach corner,$(SLICE_CORNERS),$(SLICE)/views/hacc_slice_$(corner).lib)
+
+slice-views: $(SLICE_VIEW_FILES)
+
+$(SLICE_VIEW_FILES) $(abspath $(SLICE_VIEW_FILES)): $(SLICE_WORK)/views.done
+	@test -f $@
+
+$(SLICE_WORK)/views.stamp: $(SLICE)/placed.odb flow/hacc_slice/views.tcl $(SLICE_SDC) FORCE
+	$(call content_stamp,$(SLICE)/placed.odb flow/hacc_slice/views.tcl $(SLICE_SDC),\
+	  $(foreach corner,$(SLICE_CORNERS),$(call slice_corner_libs,$(corner))))
+
+$(SLICE_WORK)/views.done: $(SLICE_WORK)/views.stamp
+	@mkdir -p $(SLICE)/views
+	grep -v '^\s*set_driving_cell' $(SLICE_SDC) > $(SLICE_WORK)/views.sdc
+	@$(foreach corner,$(SLICE_CORNERS),\
+	  SLICE_CORNER=$(corner) SLICE_CELL_LIBS='$(call slice_corner_libs,$(corner))' \
+	  SLICE_MACRO_LIBS='$(SLICE_MACRO_LIBS)' SLICE_DB=$(SLICE)/placed.odb \
+	  SLICE_SDC=$(SLICE_WORK)/views.sdc SLICE_RC=$(ASAP7)/setRC.tcl SLICE_VIEWS=$(SLICE)/views \
+	  $(call layout_script,flow/hacc_slice/views.tcl,$(SLICE_WORK)/views_$(corner).log);)
+	@touch $@
+	@ls $(SLICE)/views
+
+# early sign-off of the placed partition
+slice-early: $(SLICE)/placed.odb
+	signoff run signoff/hacc_slice.toml --early $(SLICE)/placed.def --out $(SLICE_WORK)/early
+
+slice-clean:
+	rm -rf $(SLICE) $(SLICE_WORK)
+
+# Floorplan and scan targets of each placed level
+CHECK_LEFS := $(SLICE_TECH_LEF) $(SLICE_CELL_LEFS)
+floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=$(3) CHECK_LEFS='$(4)' \
+  openroad -no_splash -exit flow/checks/floorplan_check.tcl > $(5) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL)' $(5); exit $$status
+
+.PHONY: slice-floorplan-check floorplan-check-negative
+slice-floorplan-check: $(SLICE)/placed.odb
+	@mkdir -p $(BUILD)/checks
+	@$(call floorplan_check,hacc_slice,$(SLICE)/placed.def,$(SLICE_CONFIG),$(CHECK_LEFS),$(BUILD)/checks/slice_floorplan.log)
+
+# The check must fail on a damaged copy of the placed partition: one bank
+# turned to face outwards and one scan connection cut.
+floorplan-check-negative: $(SLICE)/placed.odb
+	@mkdir -p $(BUILD)/checks
+	sed -e '0,/fakeregfile_128x64 + FIXED \(.*\) FN ;/s//fakeregfile_128x64 + FIXED \1 N ;/' \
+	  -e '0,/ ( [^ ]* SI )/s///' $(SLICE)/placed.def > $(BUILD)/checks/damaged.def
+	@if ($(call floorplan_check,hacc_slice,$(BUILD)/checks/damaged.def,$(SLICE_CONFIG),$(CHECK_LEFS),$(BUILD)/checks/damaged.log)); then \
+	  echo "floorplan check passed a damaged layout"; exit 1; fi
+	grep -q '^FAIL macro-orientation' $(BUILD)/checks/damaged.log
+	grep -q '^FAIL chains' $(BUILD)/checks/damaged.log
+	@echo "floorplan check failed the damaged layout, as it must"
