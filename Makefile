@@ -181,3 +181,9 @@ floorplan-check-negative: $(SLICE)/placed.odb
 	grep -q '^FAIL macro-orientation' $(BUILD)/checks/damaged.log
 	grep -q '^FAIL chains' $(BUILD)/checks/damaged.log
 	@echo "floorplan check failed the damaged layout, as it must"
+
+TOP_CHECK_LEFS := $(CHECK_LEFS) $(ASAP7)/lef/fakeram_256x64.lef $(SLICE)/views/hacc_slice.lef
+.PHONY: top-floorplan-check
+top-floorplan-check: $(BUILD)/hacc_top/placed.odb
+	@mkdir -p $(BUILD)/checks
+	@$(call floorplan_check,hacc_top,$(BUILD)/hacc_top/placed.def,flow/hacc_top/config.mk,$(TOP_CHECK_LEFS),$(BUILD)/checks/top_floorplan.log)

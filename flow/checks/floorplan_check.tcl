@@ -412,7 +412,7 @@ if {$level eq "hacc_slice"} {
     feat_in* west feat_out* east
     scan_* south test_mode south tck south tms south tdi south tdo south trst_n south
   }
-  check_chains 8 0 {*u_tap/* *u_phase_gen/phase_q* *meta_q* *u_rst_sync*}
+  check_chains 8 0 {*u_tap/* *u_phase_gen/* *meta_q* *u_rst_sync*}
   check_layers M7 M9
 } else {
   puts "FAIL setup: unknown level $level"

@@ -1,0 +1,49 @@
+# Repeaters of the through-bus between its two stages
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+# Each bit crosses the die in one cycle on M6, over the partitions. We give
+# it a repeater in the middle of each side column, at each column's edge and
+# in each channel, so that no hop is longer than about 60 um, and keep the
+# repair steps off them. Each repeater stands at the height of its bit.
+set block [ord::get_db_block]
+set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set stops [list [expr {$core_margin + $side_column / 2}] [expr {[slice_x 0] - $channel_width / 2}]]
+for {set k 0} {$k < 3} {incr k} {
+  lappend stops [expr {[slice_x $k] + $slice_width + $channel_width / 2}]
+}
+lappend stops [expr {[slice_x 3] + $slice_width + $channel_width / 2}] \
+  [expr {$die_width - $core_margin - $side_column / 2}]
+
+set stage2 [$block findRegion feat_stage2]
+set repeaters 0
+set repeater_nets {}
+set bits 0
+foreach inst [$stage2 getRegionInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set data_pin [$inst findITerm D]
+  set net [$data_pin getNet]
+  set y [lindex [$inst getLocation] 1]
+  $data_pin disconnect
+  set index 0
+  foreach x $stops {
+    set name "feat_repeater_${bits}_[incr index]"
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block $name]
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation [expr {round($x * $dbu)}] $y
+    $repeater setPlacementStatus PLACED
+    $repeater setDoNotTouch 1
+    lappend repeater_nets $net
+    incr repeaters
+  }
+  $data_pin connect $net
+  incr bits
+}
+foreach net $repeater_nets {
+  $net setDoNotTouch 1
+}
+utl::info FLW 14 "$bits through-bus bits got $repeaters repeaters"

@@ -1,0 +1,83 @@
+# Outline of hacc_top around one row of four partitions
+
+# The flow sources its hooks inside a procedure, so the outline is linked to
+# global variables for the procedures below and in the other hooks.
+global site_width row_height core_margin south_strip north_strip channel_width
+global aspect_ratio slice_master slice_width slice_height slice_y core_top
+global die_height side_column die_width dbu queue_band
+
+# Sizes are in um and fall on the site grid (0.054 by 0.27).
+#
+# North strip: its height is set by the wires that run along it, not by its
+# cells. Near the middle some 690 nets cross it east to west: the crossbar's
+# four slots to every queue (about 260), the drain data of two slices (256),
+# their spilled postings (116) and control. M4 and M6 give 36.5 tracks per
+# um, and at the router's 75% less the M6 supply straps about 25.5, so the
+# strip needs some 27 um. Its cells, about 2,500 um2 after synthesis and
+# 2,830 um2 once their 4,550 flops are scan flops, then fill about 35% of
+# the 321 um between the side columns. The lower 8.1 um hold each slice's
+# queue above its partition (about 330 um2 over 83 um, near 50%), the rest
+# the units that the pins and the queues share.
+#
+# South strip: the TAP, phase generator, clock muxes, reset synchronizers
+# and MBIST sequencer are only about 80 um2. The strip keeps the plan's 8 um
+# (30 rows), which leaves the test ports, the scan ports of the partitions
+# and the hold buffers of the shift paths room along the south edge.
+#
+# Side columns: the die height is the partition plus both strips and the
+# core margins (about 181 um), and an outline of 2.5:1 then leaves some
+# 64 um for each column. That holds a spill bank (16.72 um wide) with room
+# for its port wiring, and a column of 544 scan flops (about 220 um2 with
+# their inverters) along the edge.
+#
+# Channels: 222 sites (11.988 um) stay under the 12 um limit.
+set site_width 0.054
+set row_height 0.27
+set core_margin 2.16
+set south_strip 8.10
+set north_strip 27.0
+set queue_band 12.15
+set channel_width 11.988
+set aspect_ratio 2.5
+
+# partition abstract, from the database or else from the LEF named on the
+# command line
+if {[info commands ord::get_db] ne ""} {
+  set slice_master [[ord::get_db] findMaster hacc_slice]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
+  set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
+} else {
+  set lef [open [lindex $::argv 0]]
+  set in_slice 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*MACRO\s+hacc_slice\s*$} $line]} {
+      set in_slice 1
+    } elseif {$in_slice && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> slice_width slice_height]} {
+      break
+    }
+  }
+  close $lef
+}
+
+# heights
+set slice_y [expr {$core_margin + $south_strip}]
+set core_top [expr {$slice_y + $slice_height + $north_strip}]
+set core_top [expr {ceil($core_top / $row_height - 1e-6) * $row_height}]
+set die_height [expr {$core_top + $core_margin}]
+
+# widths, columns rounded up to whole sites
+set row_span [expr {4 * $slice_width + 3 * $channel_width}]
+set side_column [expr {($aspect_ratio * $die_height - 2 * $core_margin - $row_span) / 2}]
+set side_column [expr {ceil($side_column / $site_width - 1e-6) * $site_width}]
+set die_width [expr {2 * $core_margin + 2 * $side_column + $row_span}]
+
+# partition k from the west
+proc slice_x {k} {
+  return [expr {$::core_margin + $::side_column + $k * ($::slice_width + $::channel_width)}]
+}
+
+if {[info commands ord::get_db] eq ""} {
+  puts [format "%.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f" 0 0 $die_width $die_height \
+    $core_margin $core_margin [expr {$die_width - $core_margin}] $core_top]
+}

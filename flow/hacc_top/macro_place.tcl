@@ -1,0 +1,197 @@
+# Partitions, spill banks and unit fences of hacc_top
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# partitions, one row west to east in instance order
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hacc_slice"} {
+    lappend slices [list [$inst getName] $inst]
+  }
+}
+set k 0
+foreach entry [lsort -dictionary -index 0 $slices] {
+  set inst [lindex $entry 1]
+  $inst setOrient R0
+  $inst setLocation [um [slice_x $k]] [um $slice_y]
+  $inst setPlacementStatus FIRM
+  incr k
+}
+if {$k != 4} {
+  utl::error FLW 2 "expected four hacc_slice partitions, found $k"
+}
+
+# Spill banks sit in the north-west and north-east corners, flush with the
+# core's top edge. Their pins are all on one side, so bank 0 is mirrored to
+# face east and bank 1 faces west, both towards the partitions. The gap to
+# the partition row leaves room for the pins' wiring and hold buffers.
+set bank_gap 12.96
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend banks [list [$inst getName] $inst]
+  }
+}
+if {[llength $banks] != 2} {
+  utl::error FLW 3 "expected two fakeram_256x64 spill banks, found [llength $banks]"
+}
+lassign [lsort -dictionary -index 0 $banks] west_bank east_bank
+set west_bank [lindex $west_bank 1]
+set east_bank [lindex $east_bank 1]
+set bank_width [expr {[[$west_bank getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[$west_bank getMaster] getHeight] / double($dbu)}]
+set bank_y [expr {$core_top - $bank_height}]
+
+set west_bank_x [expr {$core_margin + $side_column - $bank_gap - $bank_width}]
+$west_bank setOrient MY
+$west_bank setLocation [um $west_bank_x] [um $bank_y]
+$west_bank setPlacementStatus FIRM
+
+set east_bank_x [expr {$die_width - $core_margin - $side_column + $bank_gap}]
+$east_bank setOrient R0
+$east_bank setLocation [um $east_bank_x] [um $bank_y]
+$east_bank setPlacementStatus FIRM
+
+# Fences and blockages
+#
+# Exclusive regions hold the through-bus stages along the west and east
+# edges, each slice's queue above its partition, the other units of the
+# north strip between the side columns and the test logic in the south
+# strip. Cells are found by name, since synthesis keeps the module
+# hierarchy, and the two bus stages by their connections. Buffers that later
+# steps add join the fence that they stand in (fences.tcl).
+#
+# Two groups leave the strips that the plan gives them. The reset
+# synchronizers join the north strip, near rst_n and nearly all their loads,
+# because from the south strip the reset assertion crossed the die twice and
+# missed its 1.25 ns bound. The spill buffer and its MBIST engine join it
+# too, although the banks stand in the corners: the two arbiters share the
+# bank-full state, and logic left near both banks crossed the die several
+# times in one cycle. Only the bank ports run out to the corners.
+#
+# Soft blockages keep global placement out of the channels and the empty
+# lower part of the side columns, while repair can still use them.
+proc fence {name x0 y0 x1 y1 insts} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  set area 0.0
+  foreach inst $insts {
+    $region addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+  }
+  set share [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]
+  utl::info FLW 4 [format "%s: %d cells, %.0f um2, %.0f%% of %.1f x %.1f um" \
+    $name [llength $insts] $area $share [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
+proc soft_blockage {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [um $x0] [um $y0] [um $x1] [um $y1]]
+  $blockage setSoft
+}
+
+# unit patterns in order, the first that matches a cell decides its fence
+set unit_fences {
+  u_test/u_spill_mbist/* north_strip
+  u_test/u_rst_sync*/*   north_strip
+  u_test/*               south_strip
+  u_ingress/*            north_strip
+  u_hash*/*              north_strip
+  u_crossbar/u_queue0/*  queue0
+  u_crossbar/u_queue1/*  queue1
+  u_crossbar/u_queue2/*  queue2
+  u_crossbar/u_queue3/*  queue3
+  u_crossbar/*           north_strip
+  u_spill/*              north_strip
+  u_drain/*              north_strip
+  u_config/*             north_strip
+  u_feat_pipe/*          feat
+}
+foreach {pattern fence_name} $unit_fences {
+  set members($fence_name) {}
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach {pattern fence_name} $unit_fences {
+    if {[string match $pattern $name]} {
+      lappend members($fence_name) $inst
+      break
+    }
+  }
+}
+
+# Stage 1 of the through-bus takes the flops that feat_in drives and the
+# cells that those flops drive. The rest of the pipe is stage 2.
+set west_cells {}
+foreach inst $members(feat) {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match feat_in* [$bterm getName]]} {
+        lappend west_cells $inst
+      }
+    }
+  }
+}
+foreach inst $west_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set load_inst [$load getInst]
+          if {![[$load_inst getMaster] isSequential]} {
+            lappend west_cells $load_inst
+          }
+        }
+      }
+    }
+  }
+}
+set west_cells [lsort -unique $west_cells]
+set east_cells {}
+foreach inst $members(feat) {
+  if {$inst ni $west_cells} {
+    lappend east_cells $inst
+  }
+}
+
+set stage_width 5.4
+set slice_top [expr {$slice_y + $slice_height}]
+set west_edge [expr {$core_margin + $stage_width}]
+set east_edge [expr {$die_width - $core_margin - $stage_width}]
+fence feat_stage1 $core_margin $slice_y $west_edge $slice_top $west_cells
+fence feat_stage2 $east_edge $slice_y [expr {$die_width - $core_margin}] $slice_top $east_cells
+fence south_strip $core_margin $core_margin [expr {$die_width - $core_margin}] $slice_y \
+  $members(south_strip)
+
+# The lower band of the north strip holds each slice's queue above its
+# partition, and the upper band the units between the pins and the queues.
+set north_x0 [expr {$core_margin + $side_column}]
+set north_x1 [expr {$die_width - $core_margin - $side_column}]
+set band_top [expr {$slice_top + $queue_band}]
+for {set k 0} {$k < 4} {incr k} {
+  set x0 [expr {max($north_x0, [slice_x $k] - $channel_width / 2)}]
+  set x1 [expr {min($north_x1, [slice_x $k] + $slice_width + $channel_width / 2)}]
+  fence queue$k $x0 $slice_top $x1 $band_top $members(queue$k)
+}
+fence north_strip $north_x0 $band_top $north_x1 $core_top $members(north_strip)
+
+for {set k 0} {$k < 3} {incr k} {
+  soft_blockage [expr {[slice_x $k] + $slice_width}] $slice_y [slice_x [expr {$k + 1}]] $slice_top
+}
+soft_blockage $west_edge $slice_y [slice_x 0] [expr {$bank_y - 1.08}]
+soft_blockage [expr {[slice_x 3] + $slice_width}] $slice_y $east_edge [expr {$bank_y - 1.08}]

@@ -1,0 +1,40 @@
+# Power grid of hacc_top: cell rails up to an M8 and M9 mesh under the bumps
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+#
+# M8 and M9 carry the current from the bumps across the die, 1.6 um straps
+# with the two nets interleaved every 3.12 um, so that every bump pad spans
+# at least two straps of its own net. M7 and M6 step it down to the M5
+# straps of the strips and to the partitions' own M5 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.52 -pitch 6.24 -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.52 -pitch 6.24 -offset 1.6
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays between these layers break the cut spacing rules of the
+# kit (V6 and V8), so the cuts are spread out.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions, whose M5 supply straps meet the M6 straps above them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells hacc_slice \
+  -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# spill banks, whose M4 rails meet the M5 straps above them
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid banks -layers {M4 M5}
