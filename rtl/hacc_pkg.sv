@@ -61,4 +61,8 @@ package hacc_pkg;
   // through-bus
   localparam int FEAT_BITS = 544;
 
+  // top-level slots and slice queues
+  localparam int SLOTS = 4;
+  localparam int QUEUE_DEPTH = 8;
+
 endpackage
