@@ -36,3 +36,12 @@ slice_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # a layout script of the project's own: $(1) script, $(2) log
 layout_script = $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1 \
   || { tail -30 $(2); exit 1; }
+
+# commands of the flow and its checks, all from the machine's image
+TOOL_COMMANDS := gatesyn laypnr eqcheck poppy openroad verilator signoff
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing command: $$tool"; exit 1; }; \
+	  echo "$$tool: $$(command -v $$tool)"; \
+	done
