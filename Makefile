@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 include tools/flow.mk
+include tools/equivalence.mk
 -include flow/hacc_top/rules.mk
 
 help:
@@ -187,3 +188,33 @@ TOP_CHECK_LEFS := $(CHECK_LEFS) $(ASAP7)/lef/fakeram_256x64.lef $(SLICE)/views/h
 top-floorplan-check: $(BUILD)/hacc_top/placed.odb
 	@mkdir -p $(BUILD)/checks
 	@$(call floorplan_check,hacc_top,$(BUILD)/hacc_top/placed.def,flow/hacc_top/config.mk,$(TOP_CHECK_LEFS),$(BUILD)/checks/top_floorplan.log)
+
+# Gate at the end of placement: constraints, macros, placement, supplies
+place_gate = GATE_LEFS='$(1)' GATE_LIBS='$(2)' GATE_DEF=$(3) GATE_SDC='$(4)' \
+  openroad -no_splash -exit flow/checks/place_gate.tcl > $(5) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL)|not found|STA-0' $(5) | grep -v 'STA-1212'; \
+  if grep -q 'not found' $(5); then echo "FAIL constraints: a constraint matches nothing"; exit 1; fi; exit $$status
+
+.PHONY: slice-place-gate
+slice-place-gate: $(SLICE)/placed.odb
+	@mkdir -p $(BUILD)/checks
+	@$(call place_gate,$(CHECK_LEFS),$(SLICE_CELL_LIBS) $(SLICE_MACRO_LIBS),$(SLICE)/placed.def,$(SLICE_SDC),$(BUILD)/checks/slice_place_gate.log)
+
+# The gate must stop a placement whose constraints leave endpoints free and
+# name a port that does not exist.
+.PHONY: place-gate-negative
+place-gate-negative: $(SLICE)/placed.odb
+	@mkdir -p $(BUILD)/checks
+	printf 'create_clock -name clk -period 1250 [get_ports clk]\nset_false_path -from [get_ports no_such_port]\n' \
+	  > $(BUILD)/checks/damaged.sdc
+	@if ($(call place_gate,$(CHECK_LEFS),$(SLICE_CELL_LIBS) $(SLICE_MACRO_LIBS),$(SLICE)/placed.def,$(BUILD)/checks/damaged.sdc,$(BUILD)/checks/damaged_gate.log)); then \
+	  echo "placement gate passed damaged constraints"; exit 1; fi
+	grep -q '^FAIL constraints' $(BUILD)/checks/damaged_gate.log
+	grep -q 'unconstrained endpoints' $(BUILD)/checks/damaged_gate.log
+	@echo "placement gate stopped the damaged constraints, as it must"
+
+# Steps of continuous integration, each a target of its own
+.PHONY: ci-slice-place ci-top-synth ci-checks-negative
+ci-slice-place: slice-place slice-place-gate slice-floorplan-check
+ci-top-synth: top-synth
+ci-checks-negative: floorplan-check-negative place-gate-negative
