@@ -19,7 +19,22 @@ module hacc_reset_sync (
     end
   end
 
-  // the tester drives reset directly in test mode
-  assign rst_sync_n = test_mode ? rst_n : sync_q;
+  // The tester drives reset directly in test mode. The bypass is built from
+  // kit cells so that synthesis cannot fold it into the logic behind it,
+  // which would let the raw reset reach registers in functional mode.
+  logic functional_mode;
+
+  INVx2_ASAP7_75t_R u_bypass_inv (
+    .A(test_mode),
+    .Y(functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass_mux (
+    .A1(sync_q),
+    .A2(functional_mode),
+    .B1(rst_n),
+    .B2(test_mode),
+    .Y(rst_sync_n)
+  );
 
 endmodule
