@@ -218,3 +218,9 @@ place-gate-negative: $(SLICE)/placed.odb
 ci-slice-place: slice-place slice-place-gate slice-floorplan-check
 ci-top-synth: top-synth
 ci-checks-negative: floorplan-check-negative place-gate-negative
+
+# The top's supply points go into its sign-off configuration as a copy,
+# which the rebuilt check holds to the last build.
+.PHONY: top-bump-sources
+top-bump-sources: $(BUILD)/hacc_top/placed.odb
+	cp $(BUILD)/hacc_top/bump_sources.toml signoff/hacc_top_bumps.toml

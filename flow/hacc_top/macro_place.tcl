@@ -73,7 +73,11 @@ $east_bank setPlacementStatus FIRM
 # missed its 1.25 ns bound. The spill buffer and its MBIST engine join it
 # too, although the banks stand in the corners: the two arbiters share the
 # bank-full state, and logic left near both banks crossed the die several
-# times in one cycle. Only the bank ports run out to the corners.
+# times in one cycle. Only the bank ports run out to the corners. The MBIST
+# sequencer joins it as well: it reads every slice's done and fail pins on
+# their north edges and drives post_ready's hold, and from the south strip
+# those paths missed by 75 ps. Only its two synchronized levels to and from
+# the TAP cross the die, and they are bounded as crossings.
 #
 # Soft blockages keep global placement out of the channels and the empty
 # lower part of the side columns, while repair can still use them.
@@ -101,6 +105,7 @@ proc soft_blockage {x0 y0 x1 y1} {
 set unit_fences {
   u_test/u_spill_mbist/* north_strip
   u_test/u_rst_sync*/*   north_strip
+  u_test/u_mbist_seq/*   north_strip
   u_test/*               south_strip
   u_ingress/*            north_strip
   u_hash*/*              north_strip
