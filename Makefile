@@ -19,6 +19,13 @@ help:
 	@echo "make slice-views    abstract and timing views of the placed hacc_slice"
 	@echo "make slice-early    early sign-off of the placed hacc_slice"
 	@echo "make slice-clean    remove the partition's build"
+	@echo "make slice-equivalence     prove the placed partition equal to its RTL"
+	@echo "make top-synth      synthesize hacc_top with the partition as a block"
+	@echo "make top-place      floorplan, grid, scan and placement of hacc_top"
+	@echo "make slice-floorplan-check, top-floorplan-check, slice-place-gate"
+	@echo "                    the project's checks of the placed levels"
+	@echo "make ci-checks-negative    the same checks on damaged inputs, which must fail"
+	@echo "make run-pictures   pictures of the placed levels for runs/"
 
 FORCE:
 
@@ -224,3 +231,13 @@ ci-checks-negative: floorplan-check-negative place-gate-negative
 .PHONY: top-bump-sources
 top-bump-sources: $(BUILD)/hacc_top/placed.odb
 	cp $(BUILD)/hacc_top/bump_sources.toml signoff/hacc_top_bumps.toml
+
+# Pictures of the placed levels kept in runs/ (the partition at a coarser
+# resolution than its build picture, to keep the file small)
+.PHONY: run-pictures
+run-pictures: $(SLICE)/placed.odb $(BUILD)/hacc_top/placed.odb
+	cp $(BUILD)/hacc_top/placed.png runs/hacc_top_placed.png
+	SLICE_TECH_LEF=$(SLICE_TECH_LEF) SLICE_CELL_LEFS='$(SLICE_CELL_LEFS)' \
+	SLICE_DEF=$(SLICE)/placed.def SLICE_PICTURE=runs/hacc_slice_placed.png \
+	PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/hacc_slice/picture.tcl > $(SLICE_WORK)/run_picture.log 2>&1

@@ -6,7 +6,9 @@ foreach lef $::env(SLICE_CELL_LEFS) {
 }
 read_def $::env(SLICE_DEF)
 
-save_image -resolution 0.05 \
+# um per pixel, settable for the small copy in runs/
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.05}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Welltap false} \

@@ -21,4 +21,7 @@ foreach net_name {VDD VSS} {
   }
 }
 
-save_image -resolution 0.25 -display_option {{Shape Types/Pins} false} placed.png
+# um per pixel and the file, both settable for the small copy in runs/
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "placed.png"}]
+save_image -resolution $resolution -display_option {{Shape Types/Pins} false} $picture

@@ -1,0 +1,101 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in
+func mode, with ideal clocks before the clock tree. Nothing has been routed
+yet, so overflow and DRC are not yet measured; the global-route probe of
+the top is the only routing figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`first_synthesis`
+     - 2b62549
+     - hacc_slice
+     - synthesis
+     - 0 (+2 on the layout estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 605
+   * - :doc:`first_synthesis`
+     - 5068c4e
+     - hacc_top
+     - synthesis
+     - -12 (before repair)
+     - -16
+     - not timed
+     - not routed
+     - not routed
+     - 3,000 without macros
+   * - :doc:`slice_placement`
+     - e49dff3
+     - hacc_slice
+     - placement
+     - 0 (+85 worst)
+     - 0
+     - not reported
+     - not routed
+     - not routed
+     - 729
+   * - :doc:`top_placement`, north strip 18 um
+     - before 1d9f6af
+     - hacc_top
+     - placement
+     - not kept
+     - not kept
+     - not kept
+     - heavy (probe)
+     - not routed
+     - not kept
+   * - :doc:`top_placement`, first full run
+     - 1d9f6af
+     - hacc_top
+     - placement
+     - 0 (+67 worst)
+     - 0
+     - +15
+     - 15,855 (probe)
+     - not routed
+     - 5,024
+   * - :doc:`top_placement`, reset bypass from kit cells
+     - 25ad22d
+     - hacc_top
+     - placement
+     - -75
+     - -267
+     - +19
+     - not probed
+     - not routed
+     - not kept
+   * - :doc:`top_placement`, MBIST sequencer in the north strip
+     - 5068c4e
+     - hacc_top
+     - placement
+     - 0 (+32 worst)
+     - 0
+     - +14
+     - not probed
+     - not routed
+     - 4,980
+   * - :doc:`project_checks`
+     - 5068c4e
+     - both
+     - checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
