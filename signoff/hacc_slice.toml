@@ -23,6 +23,12 @@ sdc = ["constraints/hacc_slice_capture.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# not in the partition, but its bench is the top's, which holds the spill
+# banks
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 # scan, stitched in layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, scan_in = 0 }
