@@ -9,8 +9,9 @@ second review of the revised plan. Each fix is now part of the specification.
 
 The last column says whether the covering test or run has passed. The
 testbench runs are named by their plusargs (``test=spill`` and so on), with
-the case inside the run in quotes where one is named. None of them has been
-run on the RTL yet, and neither have the other checks.
+the case inside the run in quotes where one is named. The bench results are
+from the sign-off bench check on the RTL of commit 27ce61d, and the scan
+simulation ran on the placed netlists, since nothing is routed yet.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ run on the RTL yet, and neither have the other checks.
        reset, and ``idle`` is low during the sweep.
      - ``test=queries``, end-of-query followed at once by postings and a
        register read, both queries checked against the model
-     - not yet run
+     - passed
    * - R2
      - Probe limit 8, minimum score 250. ID X takes +100 at line L+3, the
        probe limit is then set to 2, and two more +100 postings of X spill.
@@ -46,7 +47,7 @@ run on the RTL yet, and neither have the other checks.
        A write during a query is refused with an error response.
      - ``test=queries``, mid-query writes answered REFUSED and the query's
        candidates equal to the model's
-     - not yet run
+     - passed
    * - R3
      - Beat {hash-mask write, X, Y, Z} followed by a beat with X. The four
        slots of a beat were hashed together, so the first X used the old
@@ -54,9 +55,9 @@ run on the RTL yet, and neither have the other checks.
      - medium
      - The ingress splits a beat at a command, and slots behind it are
        hashed no earlier than the cycle after it takes effect.
-     - ``test=hazards``, a command in each slot position with postings
+     - ``test=queries``, a command in each slot position with postings
        around it
-     - not yet run
+     - passed
    * - R4
      - A query ends with five candidates, leaving three unused slots. An
        all-zero slot read as ID 0 with score 0, which was a legal entry, and
@@ -67,7 +68,7 @@ run on the RTL yet, and neither have the other checks.
        a response or the end-of-query beat.
      - ``test=basic``, zero-increment postings and a query ending on a
        partial beat. Every run decodes slots by this rule.
-     - not yet run
+     - passed
    * - R5
      - The TAP starts MBIST and ``trst_n`` arrives at line 60 of a March
        element writing ones. Nothing cleared the banks, so the next drain
@@ -82,7 +83,7 @@ run on the RTL yet, and neither have the other checks.
      - ``test=mbist``, ``trst_n`` alone and ``rst_n`` alone in mid-run and
        start held high across ``rst_n``, each followed by a query checked
        against the model
-     - not yet run
+     - passed
    * - R6
      - In ``test_mode`` a pattern pulses ``rst_n`` between the last shift
        edge and capture. The phase ring was reset by ``rst_n``, restarted at
@@ -95,7 +96,8 @@ run on the RTL yet, and neither have the other checks.
      - scan shift simulation on the final netlists with ``rst_n`` pulsed
        between patterns, the phase generator's one-hot assertion, and
        ``test=test_mode``
-     - not yet run
+     - passed on the placed netlists and in the bench, final netlists not
+       yet
    * - R7
      - Slices 0 and 1 reach the probe limit in the same cycle. The
        single-port spill bank takes one write, ``spill_*`` had no ready, and
@@ -107,7 +109,7 @@ run on the RTL yet, and neither have the other checks.
        full the posting is dropped and counted.
      - ``test=spill``, simultaneous spills from two and from four slices,
        spill entries and drop count against the model
-     - not yet run
+     - passed
    * - R8
      - A slice's engine finds a mismatch on its last read and raises fail
        and done on the same edge. Two separate synchronizers resolve done to
@@ -118,7 +120,7 @@ run on the RTL yet, and neither have the other checks.
        is sampled only after the synchronized done.
      - ``test=mbist``, a fault injected at the last address read, and
        sign-off crossings
-     - not yet run
+     - bench passed, sign-off crossings not yet run on a final layout
    * - R9
      - Four 16-entry queues of 63 bits are 4,032 scan flops and about
        12,000 cells with their write muxes. The top's own count came to at
@@ -131,7 +133,8 @@ run on the RTL yet, and neither have the other checks.
      - the first synthesis's cell count by unit in a run record, the
        floorplan script's utilization by region, and ``test=workload``
        (``FIGURE sustained_rate``)
-     - not yet run
+     - The count is recorded, 18,069 cells at the top. The strip became
+       27 um for routing. ``test=workload`` passed at 3.27.
    * - R10
      - The IR budget gave 0.6% to the partition and 1.8% to the top. Earlier
        ASAP7 blocks dropped about 0.2% inside, while the top at 1.2 to 1.7
@@ -156,7 +159,7 @@ run on the RTL yet, and neither have the other checks.
        leave is replayed to the read stage for the same line, so a merge
        cannot expire under it.
      - ``test=spill``, "repeated hits on one ID while spills are blocked"
-     - not yet run
+     - passed
    * - S2
      - MBIST is started during a query. The test patterns overwrite the
        banks while the spill pointers are live, the drain then sends test
@@ -166,7 +169,7 @@ run on the RTL yet, and neither have the other checks.
        spill buffer empty. Any other start is refused and reported in the
        TAP's status register.
      - ``test=mbist``, "start during a query refused"
-     - not yet run
+     - passed
    * - S3
      - A new posting of ID Y takes the last empty slot of a line just before
        a re-probe of ID X gets there, or the other way round, depending on
@@ -177,7 +180,7 @@ run on the RTL yet, and neither have the other checks.
        free. The reference model accepts any legal outcome and checks each
        ID's total, the filtering and the partial flag.
      - ``test=hazards``, ``test=random seed=1`` and ``test=random seed=2``
-     - not yet run
+     - passed
 
 One smaller fault was fixed without a row. The die height in the first cut
 did not add up from its parts, and the specification now states the margins.

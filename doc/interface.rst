@@ -411,6 +411,11 @@ Resets
        the slices clear their tables before they take traffic again. The
        ``clk`` domains are otherwise untouched
 
+Both resets must be asserted at power-up. The TAP's MBIST start bit is
+unknown until ``trst_n`` (or five ``tck`` cycles with ``tms`` high) has
+reset it, and an unknown start bit can reach the MBIST sequencer once
+``rst_n`` is released.
+
 While ``rst_n`` is low ``post_ready`` and ``cand_valid`` are low, so no
 transfer happens on either stream. In ``test_mode`` the reset synchronizers
 are bypassed and ``rst_n`` acts directly, but it never reaches the scan
