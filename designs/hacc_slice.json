@@ -52,11 +52,22 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 4,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=basic",
+      "+test=hazards",
+      "+test=spill",
+      "+test=queries",
+      "+test=resets",
+      "+test=crossing_resets",
+      "+test=mbist",
+      "+test=tap",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",
