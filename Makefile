@@ -11,12 +11,16 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 include tools/flow.mk
 include tools/equivalence.mk
+include tools/netsim.mk
 -include flow/hacc_top/rules.mk
 
 help:
 	@echo "make slice-synth    synthesize hacc_slice into $(SLICE)/synth.v"
 	@echo "make slice-place    floorplan, scan and placement of hacc_slice"
-	@echo "make slice-views    abstract and timing views of the placed hacc_slice"
+	@echo "make slice-cts      clock tree of hacc_slice and the repair after it"
+	@echo "make slice-route    global and detailed routing of hacc_slice"
+	@echo "make slice-final    fill, GDS, final database and timing of hacc_slice"
+	@echo "make slice-views    abstract and timing views of the routed hacc_slice"
 	@echo "make slice-early    early sign-off of the placed hacc_slice"
 	@echo "make slice-clean    remove the partition's build"
 	@echo "make slice-equivalence     prove the placed partition equal to its RTL"
@@ -132,6 +136,47 @@ $(SLICE)/placed.png: $(SLICE)/placed.odb flow/hacc_slice/picture.tcl
 	SLICE_DEF=$(SLICE)/placed.def SLICE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/hacc_slice/picture.tcl > $(SLICE_WORK)/picture.log 2>&1
 
+# clock tree, routing, fill and the GDS
+$(eval $(call slice_stage,cts,place,flow/hacc_slice/clock_tree_banks.tcl flow/hacc_slice/clock_tree_repair.tcl,\
+  $(call slice_layout,do-4_1_cts do-4_cts)))
+$(eval $(call slice_stage,global_route,cts,flow/hacc_slice/global_route.tcl,\
+  $(call slice_layout,do-5_1_grt)))
+$(eval $(call slice_stage,route,global_route,,\
+  $(call slice_layout,do-5_2_route)))
+$(eval $(call slice_stage,final,route,flow/hacc_slice/fill.tcl,\
+  $(call slice_layout,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+    do-6_final.sdc do-6_report do-gds)))
+
+.PHONY: slice-cts slice-route slice-final
+slice-cts: $(SLICE_WORK)/cts.done
+slice-route: $(SLICE_WORK)/route.done
+slice-final: $(SLICE)/final.odb $(SLICE)/final.png
+
+# Final database, DEF and GDS, and the slack of each mode at every corner on
+# the extracted wires, one session each as in sign-off
+SLICE_MODES := func shift capture
+
+$(SLICE)/final.odb: $(SLICE_WORK)/final.done flow/hacc_slice/final_report.tcl
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE)/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final.gds
+	@mkdir -p $(SLICE)/final_timing
+	@$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SLICE_CORNERS),\
+	  SLICE_CELL_LIBS='$(call slice_corner_libs,$(corner))' SLICE_MACRO_LIBS='$(SLICE_MACRO_LIBS)' \
+	  SLICE_DB=$(SLICE_RESULTS)/6_final.odb SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  SLICE_SDC=constraints/hacc_slice_$(mode).sdc SLICE_MODE=$(mode) SLICE_CORNER=$(corner) \
+	  SLICE_TIMING_REPORT=$(SLICE)/final_timing/$(mode)_$(corner).rpt \
+	    $(call layout_script,flow/hacc_slice/final_report.tcl,$(SLICE_WORK)/final_report_$(mode)_$(corner).log);))
+	cp $(SLICE_RESULTS)/6_final.odb $@
+	@grep -h '^slack' $(foreach mode,$(SLICE_MODES),$(foreach corner,$(SLICE_CORNERS),$(SLICE)/final_timing/$(mode)_$(corner).rpt))
+
+$(SLICE)/final.def $(SLICE)/final.gds: $(SLICE)/final.odb
+	@test -f $@
+
+$(SLICE)/final.png: $(SLICE)/final.odb flow/hacc_slice/picture.tcl
+	@SLICE_TECH_LEF=$(SLICE_TECH_LEF) SLICE_CELL_LEFS='$(SLICE_CELL_LEFS)' \
+	SLICE_DEF=$(SLICE)/final.def SLICE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/hacc_slice/picture.tcl > $(SLICE_WORK)/final_picture.log 2>&1
+
 # Views for the top, one session a corner. The SDC loses its set_driving_cell
 # lines, which would add the input driver's delay to every arc of the model.
 SLICE_CORNERS := slow fast typical
@@ -145,8 +190,8 @@ slice-views: $(SLICE_VIEW_FILES)
 $(SLICE_VIEW_FILES) $(abspath $(SLICE_VIEW_FILES)): $(SLICE_WORK)/views.done
 	@test -f $@
 
-$(SLICE_WORK)/views.stamp: $(SLICE)/placed.odb flow/hacc_slice/views.tcl $(SLICE_SDC) FORCE
-	$(call content_stamp,$(SLICE)/placed.odb flow/hacc_slice/views.tcl $(SLICE_SDC),\
+$(SLICE_WORK)/views.stamp: $(SLICE)/final.odb flow/hacc_slice/views.tcl $(SLICE_SDC) FORCE
+	$(call content_stamp,$(SLICE)/final.odb flow/hacc_slice/views.tcl $(SLICE_SDC),\
 	  $(foreach corner,$(SLICE_CORNERS),$(call slice_corner_libs,$(corner))))
 
 $(SLICE_WORK)/views.done: $(SLICE_WORK)/views.stamp
@@ -154,8 +199,8 @@ $(SLICE_WORK)/views.done: $(SLICE_WORK)/views.stamp
 	grep -v '^\s*set_driving_cell' $(SLICE_SDC) > $(SLICE_WORK)/views.sdc
 	@$(foreach corner,$(SLICE_CORNERS),\
 	  SLICE_CORNER=$(corner) SLICE_CELL_LIBS='$(call slice_corner_libs,$(corner))' \
-	  SLICE_MACRO_LIBS='$(SLICE_MACRO_LIBS)' SLICE_DB=$(SLICE)/placed.odb \
-	  SLICE_SDC=$(SLICE_WORK)/views.sdc SLICE_RC=$(ASAP7)/setRC.tcl SLICE_VIEWS=$(SLICE)/views \
+	  SLICE_MACRO_LIBS='$(SLICE_MACRO_LIBS)' SLICE_DB=$(SLICE)/final.odb \
+	  SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef SLICE_SDC=$(SLICE_WORK)/views.sdc SLICE_VIEWS=$(SLICE)/views \
 	  $(call layout_script,flow/hacc_slice/views.tcl,$(SLICE_WORK)/views_$(corner).log);)
 	@touch $@
 	@ls $(SLICE)/views
@@ -221,9 +266,8 @@ place-gate-negative: $(SLICE)/placed.odb
 	@echo "placement gate stopped the damaged constraints, as it must"
 
 # Steps of continuous integration, each a target of its own
-.PHONY: ci-slice-place ci-top-synth ci-checks-negative
+.PHONY: ci-slice-place ci-checks-negative
 ci-slice-place: slice-place slice-place-gate slice-floorplan-check
-ci-top-synth: top-synth
 ci-checks-negative: floorplan-check-negative place-gate-negative
 
 # The top's supply points go into its sign-off configuration as a copy,

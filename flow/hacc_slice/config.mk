@@ -17,6 +17,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Repair works on the slow and fast corners together. The banks have a
+# typical view only, which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # floorplan, with the outline derived in floorplan.tcl
 export DIE_AREA = 0 0 44.28 142.02
 export CORE_AREA = 1.08 1.08 43.2 140.94
@@ -44,3 +50,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree and the repair after it
+export PRE_CTS_TCL = $(FLOW_DIR)clock_tree_banks.tcl
+export POST_CTS_TCL = $(FLOW_DIR)clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The stage clears SDC_FILE, so the constraints come under a name of our own.
+export CLOCKED_SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Hold is repaired to 15 ps. At 10 ps, sign-off on the extracted wires read
+# the fast corner 8 ps worse than the flow did.
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
+
+# fill
+export PRE_FILLCELL_TCL = $(FLOW_DIR)fill.tcl

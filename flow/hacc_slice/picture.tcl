@@ -1,4 +1,4 @@
-# Picture of the placed hacc_slice
+# Picture of hacc_slice from its DEF
 
 read_lef $::env(SLICE_TECH_LEF)
 foreach lef $::env(SLICE_CELL_LEFS) {

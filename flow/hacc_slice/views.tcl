@@ -1,4 +1,4 @@
-# Abstract and timing view of the placed hacc_slice, one corner a session
+# Abstract and timing view of the routed hacc_slice, one corner a session
 
 foreach lib $::env(SLICE_CELL_LIBS) {
   read_liberty $lib
@@ -7,9 +7,13 @@ foreach lib $::env(SLICE_MACRO_LIBS) {
   read_liberty $lib
 }
 read_db $::env(SLICE_DB)
+
+# extracted wires around the constraints, as in the final report
+set ::clock_tree_built 1
+read_spef $::env(SLICE_SPEF)
 read_sdc $::env(SLICE_SDC)
-source $::env(SLICE_RC)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SLICE_SPEF)
 
 # The model keeps the derates of the constraints, the banks' 10% among them,
 # so the top must not derate this cell a second time.
