@@ -2,9 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Slack is at the slow corner in
-func mode, with ideal clocks before the clock tree. Nothing has been routed
-yet, so overflow and DRC are not yet measured; the global-route probe of
-the top is the only routing figure.
+func mode, with ideal clocks before the clock tree, and hold at the fast
+corner. The top's overflow figures before routing come from a global-route
+probe.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +99,23 @@ the top is the only routing figure.
      - 
      - 
      - 
+   * - :doc:`slice_route`, first sign-off run
+     - before 684201f
+     - hacc_slice
+     - routed
+     - 0 (+56 worst)
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 773
+   * - :doc:`slice_route`, bank clock buffers, hold margin 15 ps
+     - 684201f
+     - hacc_slice
+     - routed
+     - 0 (+65 worst)
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 774
