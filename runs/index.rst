@@ -119,3 +119,33 @@ probe.
      - 0
      - 0
      - 774
+   * - :doc:`top_route`, north strip 27 um
+     - 3d8c914
+     - hacc_top
+     - global route of the placement
+     - 0 (+32 worst, ideal clocks)
+     - 0
+     - +14
+     - 15,514
+     - not routed
+     - 4,980
+   * - :doc:`top_route`, north strip 54 um
+     - after 3d8c914
+     - hacc_top
+     - placement
+     - 0 (+32 worst, ideal clocks)
+     - 0
+     - +19
+     - 0 (probe)
+     - not routed
+     - 4,328
+   * - :doc:`top_route`, clock tree and global route
+     - after 3d8c914
+     - hacc_top
+     - global route
+     - -6 (SS), +263 (FF)
+     - -6
+     - +13 (SS), +5 (FF)
+     - 2 (3 on a fresh route)
+     - not routed
+     - 4,757

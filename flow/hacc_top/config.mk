@@ -21,6 +21,13 @@ export ADDITIONAL_LEFS = $(SLICE_VIEWS)/hacc_slice.lef \
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/hacc_slice_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Both corners from placement on, so that hold is repaired at the fast one.
+# The spill bank has only a typical view, in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/hacc_slice_fast.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
 # floorplan
 TOP_OUTLINE := $(shell tclsh $(TOP_FLOW_DIR)/floorplan.tcl $(SLICE_VIEWS)/hacc_slice.lef)
 export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
@@ -38,15 +45,41 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
 # routing layers, M8 and M9 carry the grid alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock nets may use M2 and M3 as well. Kept to M4 and up, the leaf nets of
+# the north strip's 4,500 registers ran on the layer that its east-west
+# wires need most, and in a 44.55 um strip added about 570 tracks of
+# overflow there.
+export MIN_CLK_ROUTING_LAYER = M2
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 
 # placement
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/before_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/after_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export TOP_SCAN_CHAINS = 8
 
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, with timing repaired in the hook once port budgets follow it
+# Port registers must stand within 30 ps of the mean arrival. Unbounded,
+# the tree builder spent 550 ps of skew on the through-bus and the drain.
+# LVT buffers cut the slow corner's latency from about 540 to 350 ps, and
+# with it the 10% spread of early and late derates that input ports, with
+# no minimum delay, must make up in hold.
+export CTS_ARGS = -max_skew 30 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/before_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/after_cts.tcl
+
+# Hold repair aims just below zero, on top of the constraints' 10 ps hold
+# uncertainty. At +5 ps the repair also padded every end that met hold
+# narrowly: 2,650 buffers for 178 ends at global route, and hold buffers
+# came to 9.5% of the cell area against a limit of 8%.
+export HOLD_SLACK_MARGIN = -1

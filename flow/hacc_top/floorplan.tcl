@@ -8,16 +8,22 @@ global die_height side_column die_width dbu queue_band
 
 # Sizes are in um and fall on the site grid (0.054 by 0.27).
 #
-# North strip: its height is set by the wires that run along it, not by its
-# cells. Near the middle some 690 nets cross it east to west: the crossbar's
-# four slots to every queue (about 260), the drain data of two slices (256),
-# their spilled postings (116) and control. M4 and M6 give 36.5 tracks per
-# um, and at the router's 75% less the M6 supply straps about 25.5, so the
-# strip needs some 27 um. Its cells, about 2,500 um2 after synthesis and
-# 2,830 um2 once their 4,550 flops are scan flops, then fill about 35% of
-# the 321 um between the side columns. The lower 8.1 um hold each slice's
-# queue above its partition (about 330 um2 over 83 um, near 50%), the rest
-# the units that the pins and the queues share.
+# North strip: its height is set by the wires that run east to west along
+# it, not by its cells. Global routes of the placed top counted 1,100 to
+# 1,350 horizontal wires across the strip at every cut between x = 160 and
+# 320 um, whatever the units' order inside it. They are the crossbar's slots
+# to every queue (about 230), the queues' own wiring (130), the streams from
+# the slices' pins to the drain merge and the spill buffer (about 200), the
+# spill banks' ports (about 120), and the wiring of configuration, ingress,
+# hash and drain. M2, M4 and M6 give about 42 tracks per um there after the
+# router's reserve, the cell rails and the supply straps. A 27 um strip
+# overflowed by 15,500 tracks. At 44.55 um, with the power grid's sparser
+# M5 straps, under 100 were left after placement, but the clock tree and
+# its hold buffers, about 4% more wiring, brought that to over 1,000. At
+# 54 um the strip is near 70% before the tree. The queue band is 24.3 um
+# and the upper band 29.7 um, in proportion to the overflow that each band
+# showed. The strip's cells, about 3,350 um2 once placed with their
+# buffers, fill about 30% of it.
 #
 # South strip: the TAP, phase generator, clock muxes, reset synchronizers
 # and MBIST sequencer are only about 80 um2. The strip keeps the plan's 8 um
@@ -25,8 +31,8 @@ global die_height side_column die_width dbu queue_band
 # and the hold buffers of the shift paths room along the south edge.
 #
 # Side columns: the die height is the partition plus both strips and the
-# core margins (about 181 um), and an outline of 2.5:1 then leaves some
-# 64 um for each column. That holds a spill bank (16.72 um wide) with room
+# core margins (about 208 um), and an outline of 2.5:1 then leaves some
+# 152 um for each column. That holds a spill bank (16.72 um wide) with room
 # for its port wiring, and a column of 544 scan flops (about 220 um2 with
 # their inverters) along the edge.
 #
@@ -35,8 +41,8 @@ set site_width 0.054
 set row_height 0.27
 set core_margin 2.16
 set south_strip 8.10
-set north_strip 27.0
-set queue_band 12.15
+set north_strip 54.0
+set queue_band 24.3
 set channel_width 11.988
 set aspect_ratio 2.5
 

@@ -46,7 +46,17 @@ set west_bank [lindex $west_bank 1]
 set east_bank [lindex $east_bank 1]
 set bank_width [expr {[[$west_bank getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[$west_bank getMaster] getHeight] / double($dbu)}]
-set bank_y [expr {$core_top - $bank_height}]
+
+# The banks' pins are reached on M4 only from its tracks, so the banks go
+# as high as they can with their pins on the track grid.
+set bank_master [$west_bank getMaster]
+set pin_box [[lindex [[lindex [$bank_master getMTerms] 0] getMPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_pitch
+set bank_y [expr {round($core_top * $dbu) - [$bank_master getHeight]}]
+set bank_y [expr {$bank_y - (($bank_y + $pin_y - $track_origin) % $track_pitch)}]
+set bank_y [expr {double($bank_y) / $dbu}]
 
 set west_bank_x [expr {$core_margin + $side_column - $bank_gap - $bank_width}]
 $west_bank setOrient MY
@@ -67,7 +77,7 @@ $east_bank setPlacementStatus FIRM
 # hierarchy, and the two bus stages by their connections. Buffers that later
 # steps add join the fence that they stand in (fences.tcl).
 #
-# Two groups leave the strips that the plan gives them. The reset
+# Four groups leave the strips that the plan gives them. The reset
 # synchronizers join the north strip, near rst_n and nearly all their loads,
 # because from the south strip the reset assertion crossed the die twice and
 # missed its 1.25 ns bound. The spill buffer and its MBIST engine join it
@@ -79,21 +89,32 @@ $east_bank setPlacementStatus FIRM
 # those paths missed by 75 ps. Only its two synchronized levels to and from
 # the TAP cross the die, and they are bounded as crossings.
 #
+# The clock muxes join the north strip as well, since clk enters at the
+# north edge and every domain but the test logic lies in the north half.
+# From the south strip clk ran the height of the die twice before it
+# reached a register. Each slice's mux stands over that slice's clk pin and
+# the top's under the clk port (clock_muxes.tcl), and only the scan phases,
+# at 10 ns, now cross the die.
+#
 # Soft blockages keep global placement out of the channels and the empty
 # lower part of the side columns, while repair can still use them.
-proc fence {name x0 y0 x1 y1 insts} {
+proc fence {name boxes insts} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
   set area 0.0
   foreach inst $insts {
     $region addInst $inst
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
   }
-  set share [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]
-  utl::info FLW 4 [format "%s: %d cells, %.0f um2, %.0f%% of %.1f x %.1f um" \
-    $name [llength $insts] $area $share [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  utl::info FLW 4 [format "%s: %d cells, %.0f um2, %.0f%% of %.0f um2" \
+    $name [llength $insts] $area [expr {100.0 * $area / $box_area}] $box_area]
 }
 
 proc soft_blockage {x0 y0 x1 y1} {
@@ -103,6 +124,11 @@ proc soft_blockage {x0 y0 x1 y1} {
 
 # unit patterns in order, the first that matches a cell decides its fence
 set unit_fences {
+  u_test/u_clk_mux_slice0/* queue0
+  u_test/u_clk_mux_slice1/* queue1
+  u_test/u_clk_mux_slice2/* queue2
+  u_test/u_clk_mux_slice3/* queue3
+  u_test/u_clk_mux_top/*    merge
   u_test/u_spill_mbist/* north_strip
   u_test/u_rst_sync*/*   north_strip
   u_test/u_mbist_seq/*   north_strip
@@ -114,8 +140,8 @@ set unit_fences {
   u_crossbar/u_queue2/*  queue2
   u_crossbar/u_queue3/*  queue3
   u_crossbar/*           north_strip
-  u_spill/*              north_strip
-  u_drain/*              north_strip
+  u_spill/*              merge
+  u_drain/*              merge
   u_config/*             north_strip
   u_feat_pipe/*          feat
 }
@@ -178,9 +204,10 @@ set stage_width 5.4
 set slice_top [expr {$slice_y + $slice_height}]
 set west_edge [expr {$core_margin + $stage_width}]
 set east_edge [expr {$die_width - $core_margin - $stage_width}]
-fence feat_stage1 $core_margin $slice_y $west_edge $slice_top $west_cells
-fence feat_stage2 $east_edge $slice_y [expr {$die_width - $core_margin}] $slice_top $east_cells
-fence south_strip $core_margin $core_margin [expr {$die_width - $core_margin}] $slice_y \
+fence feat_stage1 [list [list $core_margin $slice_y $west_edge $slice_top]] $west_cells
+fence feat_stage2 [list [list $east_edge $slice_y [expr {$die_width - $core_margin}] $slice_top]] \
+  $east_cells
+fence south_strip [list [list $core_margin $core_margin [expr {$die_width - $core_margin}] $slice_y]] \
   $members(south_strip)
 
 # The lower band of the north strip holds each slice's queue above its
@@ -188,12 +215,33 @@ fence south_strip $core_margin $core_margin [expr {$die_width - $core_margin}] $
 set north_x0 [expr {$core_margin + $side_column}]
 set north_x1 [expr {$die_width - $core_margin - $side_column}]
 set band_top [expr {$slice_top + $queue_band}]
+set stem_x0 [expr {[slice_x 1] + $slice_width}]
+set stem_x1 [slice_x 2]
 for {set k 0} {$k < 4} {incr k} {
   set x0 [expr {max($north_x0, [slice_x $k] - $channel_width / 2)}]
   set x1 [expr {min($north_x1, [slice_x $k] + $slice_width + $channel_width / 2)}]
-  fence queue$k $x0 $slice_top $x1 $band_top $members(queue$k)
+  set x0 [expr {$k == 2 ? $stem_x1 : $x0}]
+  set x1 [expr {$k == 1 ? $stem_x0 : $x1}]
+  fence queue$k [list [list $x0 $slice_top $x1 $band_top]] $members(queue$k)
 }
-fence north_strip $north_x0 $band_top $north_x1 $core_top $members(north_strip)
+
+# The drain merge selects one slice's 128-bit stream at a time, and each
+# staging register of the spill buffer one slice's 56-bit posting, all
+# without a register at the top. Left to the placer, the drain followed
+# slice 3 and the spill buffer bank 1 into the east half, and the streams
+# of the other slices ran along the strip past slice 2. Fenced together at
+# the middle, under the cand_* pins, no cut of the strip carries more than
+# two slices' streams. The banks' ports then cross half the strip each.
+# The streams met at the fence's lower edge, where a few gcells stayed
+# over capacity, so the fence reaches down into the queue band over the
+# middle channel, and the streams come together over its whole height.
+set merge_width 108.0
+set merge_x0 [expr {$die_width / 2 - $merge_width / 2}]
+set merge_x1 [expr {$die_width / 2 + $merge_width / 2}]
+fence merge [list [list $merge_x0 $band_top $merge_x1 $core_top] \
+  [list $stem_x0 $slice_top $stem_x1 $band_top]] $members(merge)
+fence north_strip [list [list $north_x0 $band_top $merge_x0 $core_top] \
+  [list $merge_x1 $band_top $north_x1 $core_top]] $members(north_strip)
 
 for {set k 0} {$k < 3} {incr k} {
   soft_blockage [expr {[slice_x $k] + $slice_width}] $slice_y [slice_x [expr {$k + 1}]] $slice_top

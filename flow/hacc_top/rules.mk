@@ -1,4 +1,4 @@
-# Make rules of the top level: synthesis and the layout through placement
+# Make rules of the top level: synthesis and the layout through global routing
 
 TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
@@ -36,14 +36,21 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 # and not on a new date alone.
 define top_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out top-always,$^); echo '$(1)'; } > $@.new
+	@{ sha256sum $(filter-out top-always,$^) $(2); echo '$(1)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOP_ROOT)/tools/synth_top.tcl
+# The partition's views are read as they stand, and only their checksums
+# count: the partition's own flow rewrites them, and a rule here must never
+# start it.
+TOP_SLICE_VIEWS = $(SLICE_VIEWS)/hacc_slice.lef $(SLICE_VIEWS)/hacc_slice_slow.lib \
+  $(SLICE_VIEWS)/hacc_slice_fast.lib
+
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(filter-out $(TOP_SLICE_VIEWS),$(TOP_MACRO_LIBS)) \
+  $(TOP_ROOT)/tools/synth_top.tcl
 
 $(TOP_BUILD)/stamps/synth.sum: $(TOP_SYNTH_INPUTS) top-always
-	$(call top_stamp,$(TOP_CELL_LIBS) $(TOP_DONT_USE))
+	$(call top_stamp,$(TOP_CELL_LIBS) $(TOP_DONT_USE),$(SLICE_VIEWS)/hacc_slice_slow.lib)
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth.sum
 	@mkdir -p $(TOP_BUILD)/synth
@@ -58,17 +65,19 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth.sum
 top-synth: $(TOP_BUILD)/synth.v
 
 # layout through placement
-TOP_FLOW_HOOKS = $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_FLOW)/config.mk $(TOP_FLOW)/pin_order.cfg
-TOP_PLACE_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_FLOW_HOOKS) \
-  $(SLICE_VIEWS)/hacc_slice.lef $(SLICE_VIEWS)/hacc_slice_slow.lib
+TOP_LATER_HOOKS = $(addprefix $(TOP_FLOW)/,place_groute.tcl before_cts.tcl after_cts.tcl \
+  groute_report.tcl)
+TOP_FLOW_HOOKS = $(filter-out $(TOP_LATER_HOOKS),$(wildcard $(TOP_FLOW)/*.tcl)) \
+  $(TOP_FLOW)/config.mk $(TOP_FLOW)/pin_order.cfg
+TOP_PLACE_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_FLOW_HOOKS)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/hacc_top/base
 TOP_FLOW_MAKE = $(MAKE) -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
-  TOP_BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
+  TOP_BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) TOP_FLOW_SDC=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
   NUM_CORES=$(TOP_THREADS) $(TOP_FLOW_TOOLS)
 
 $(TOP_BUILD)/stamps/place.sum: $(TOP_PLACE_INPUTS) top-always
-	$(call top_stamp,$(FLOW_HOME))
+	$(call top_stamp,$(FLOW_HOME),$(TOP_SLICE_VIEWS))
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/stamps/place.sum
 	rm -rf $(TOP_WORK)
@@ -76,17 +85,85 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/stamps/place.sum
 	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW_MAKE) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
-	$(TOP_FLOW_MAKE) RUN_SCRIPT=$(TOP_FLOW)/place_report.tcl RUN_LOG_NAME_STEM=3_place_report \
+	$(TOP_FLOW_MAKE) RUN_SCRIPT=$(TOP_FLOW)/place_report.tcl RUN_LOG_NAME_STEM=3_place_report CORNERS=slow \
 	  TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_TIMING_REPORT=$(TOP_BUILD)/place_timing.rpt \
 	  TOP_PLACED_DEF=$(TOP_BUILD)/placed.def run
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
 	cp $(TOP_RESULTS)/bump_sources.toml $(TOP_BUILD)/bump_sources.toml
 	cd $(TOP_BUILD) && FLOW_HOME=$(FLOW_HOME) SLICE_VIEWS=$(SLICE_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	  $(TOP_FLOW)/picture.tcl > $(TOP_WORK)/picture.log 2>&1
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/placed.sdc
 	cp $(TOP_RESULTS)/3_place.odb $@
 
 .PHONY: top-place
 top-place: $(TOP_BUILD)/placed.odb
+
+# Global route of the placed top alone, for its congestion map. The flow's
+# own global route comes after the clock tree.
+TOP_MAP_LEFS = $(SLICE_VIEWS)/hacc_slice.lef $(TOP_PLATFORM)/lef/fakeram_256x64.lef
+
+$(TOP_BUILD)/stamps/place_groute.sum: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/place_groute.tcl \
+  $(TOP_FLOW)/congestion_map.py top-always
+	$(call top_stamp,)
+
+$(TOP_BUILD)/place_groute.odb: $(TOP_BUILD)/stamps/place_groute.sum
+	cp $(TOP_BUILD)/placed.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_BUILD)/placed.sdc $(TOP_RESULTS)/3_place.sdc
+	rm -f $(TOP_BUILD)/place_congestion.rpt
+	$(TOP_FLOW_MAKE) RUN_SCRIPT=$(TOP_FLOW)/place_groute.tcl RUN_LOG_NAME_STEM=3_place_groute \
+	  TOP_CONGESTION_REPORT=$(TOP_BUILD)/place_congestion.rpt TOP_GROUTE_DB=$@ run
+	test -f $(TOP_BUILD)/place_congestion.rpt || touch $(TOP_BUILD)/place_congestion.rpt
+	python3 $(TOP_FLOW)/congestion_map.py $(TOP_BUILD)/placed.def $(TOP_BUILD)/place_congestion.rpt \
+	  $(TOP_BUILD)/place_congestion.png $(TOP_MAP_LEFS)
+
+.PHONY: top-place-groute
+top-place-groute: $(TOP_BUILD)/place_groute.odb
+
+# clock tree
+$(TOP_BUILD)/stamps/cts.sum: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/before_cts.tcl $(TOP_FLOW)/after_cts.tcl \
+  $(TOP_FLOW)/config.mk top-always
+	$(call top_stamp,)
+
+# Each stage starts from the copies of the one before, since a new
+# placement clears the flow's folder.
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.sum
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_*
+	cp $(TOP_BUILD)/placed.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_BUILD)/placed.sdc $(TOP_RESULTS)/3_place.sdc
+	$(TOP_FLOW_MAKE) do-cts
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts.sdc
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+.PHONY: top-cts
+top-cts: $(TOP_BUILD)/cts.odb
+
+# global route after the tree, with timing at both corners in func mode
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/hacc_top/base
+
+$(TOP_BUILD)/stamps/groute.sum: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/groute_report.tcl $(TOP_FUNC_SDC) \
+  $(TOP_FLOW)/congestion_map.py top-always
+	$(call top_stamp,)
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/stamps/groute.sum
+	rm -f $(TOP_RESULTS)/5_*
+	cp $(TOP_BUILD)/cts.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_BUILD)/cts.sdc $(TOP_RESULTS)/4_cts.sdc
+	rm -f $(TOP_BUILD)/groute_congestion.rpt
+	$(TOP_FLOW_MAKE) do-grt
+	$(TOP_FLOW_MAKE) RUN_SCRIPT=$(TOP_FLOW)/groute_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report_slow \
+	  CORNERS=slow TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_TIMING_REPORT=$(TOP_BUILD)/groute_timing_slow.rpt \
+	  TOP_CONGESTION_REPORT=$(TOP_BUILD)/groute_congestion.rpt TOP_GROUTE_DEF=$(TOP_BUILD)/groute.def run
+	$(TOP_FLOW_MAKE) RUN_SCRIPT=$(TOP_FLOW)/groute_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report_fast \
+	  CORNERS=fast TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_TIMING_REPORT=$(TOP_BUILD)/groute_timing_fast.rpt \
+	  TOP_CONGESTION_REPORT=$(TOP_REPORTS)/congestion_fast.rpt run
+	test -f $(TOP_BUILD)/groute_congestion.rpt || touch $(TOP_BUILD)/groute_congestion.rpt
+	@echo "gcell edges over capacity after global route: $$(grep -c 'violation type' $(TOP_BUILD)/groute_congestion.rpt)"
+	python3 $(TOP_FLOW)/congestion_map.py $(TOP_BUILD)/groute.def $(TOP_BUILD)/groute_congestion.rpt \
+	  $(TOP_BUILD)/groute_congestion.png $(TOP_MAP_LEFS)
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+.PHONY: top-groute
+top-groute: $(TOP_BUILD)/groute.odb
 
 # early sign-off of the placed top
 .PHONY: top-early
