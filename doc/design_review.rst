@@ -134,7 +134,7 @@ simulation ran on the placed netlists, since nothing is routed yet.
        floorplan script's utilization by region, and ``test=workload``
        (``FIGURE sustained_rate``)
      - The count is recorded, 18,069 cells at the top. The strip became
-       27 um for routing. ``test=workload`` passed at 3.27.
+       54 um for routing. ``test=workload`` passed at 3.27.
    * - R10
      - The IR budget gave 0.6% to the partition and 1.8% to the top. Earlier
        ASAP7 blocks dropped about 0.2% inside, while the top at 1.2 to 1.7

@@ -384,16 +384,16 @@ plain channels of at most 12 um between them.
    * - Region
      - Contents
    * - North strip
-     - ingress and hash at the centre under the ``post_*`` pins, the crossbar
-       trunk along the strip, each slice queue above its partition, drain and
-       configuration at the centre under the ``cand_*`` pins
+     - each slice queue above its partition in the lower band; ingress, hash,
+       crossbar, configuration, drain and spill arbiters in the upper band,
+       drain and spill together under the ``cand_*`` pins; the reset
+       synchronizers, the clock muxes, the MBIST sequencer and the spill
+       banks' MBIST engine
    * - West and east columns
-     - spill bank 0 with its arbiter in the north-west and bank 1 in the
-       north-east, through-bus stage 1 along the west edge and stage 2 along
-       the east edge
+     - spill bank 0 in the north-west and bank 1 in the north-east,
+       through-bus stage 1 along the west edge and stage 2 along the east edge
    * - South strip
-     - TAP, phase generator, clock muxes, reset synchronizers, MBIST
-       sequencer and the test pins
+     - TAP, phase generator and the test pins
    * - Channels
      - repeaters for the through-bus
 
@@ -421,18 +421,22 @@ buffers.
 Sizes
 -----
 
-These sizes are a first cut and are redone from the first synthesis. A
-partition has 21,000 cells at about 0.13 um² each (2,730 um²) and eight banks
-of 281 um² (2,250 um²), about 5,000 um² in all, which is 9,600 um² at 52%
-utilization. A bank column of four is 134.4 um tall, which sets the
-partition's height at about 140 um and its width at about 69 um.
+The plan's first cut assumed 21,000 cells a partition, which gave a
+partition of about 69 x 140 um. The first synthesis gave 4,260 cells, so
+the sizes were redone from its cell areas (see the run record of the first
+synthesis). The partition's core holds 605 um² of cells after synthesis,
+about 195 um² more for scan, repair, the clock tree and taps, and 2,247 um²
+of banks, 3,078 um² in all. At 52% utilization that is a core of 5,919 um².
+The bank columns set the core's height at 139.86 um, so the core is 42.12 um
+wide, and with margins the partition is 44.28 x 142.02 um.
 
-Four partitions and three 12 um channels span 312 um. The north strip holds
-about 2,200 um² of cells (the queues, the ingress, hash and drain registers
-and the hash logic). At 18 um over those 312 um it is near 40% utilized, with
-the centre denser. The strip is mostly flops, which are well above the average
-cell size. Its area therefore does not follow from the top's cell count at
-0.13 um².
+The north strip is set by its wires, not by its cells. About 1,100 wires
+run east to west along it (the crossbar to the queues, the slices' drain
+and spill pins to the middle, the configuration to every slice, the spill
+banks' ports), and a strip of 27 um offers only about 1,140 tracks on M2 to
+M7 once the supply straps are taken out. We therefore made it 54 um, with
+24.3 um for the queues and 29.7 um for the other units, and it is routed
+without overflow at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -440,19 +444,21 @@ cell size. Its area therefore does not follow from the top's cell count at
    * - Part of the die height
      - um
    * - partition
-     - 140
+     - 142
    * - north strip
-     - 18
+     - 54
    * - south strip
      - 8
-   * - core margin, north and south
-     - 4
+   * - core margins
+     - about 4
    * - die
-     - 170
+     - 208.44
 
-At 2.5:1 the die is then about 425 um wide, and the west and east columns come
-out about 56 um wide each. The top's logic fills only a small part of its
-area, which follows from the outline target, and the spare area carries decap.
+At 2.5:1 the die is 521.1 um wide. The four partitions and three channels
+of 11.99 um span 213 um, so the west and east columns are about 150 um
+wide each and mostly empty. The top's logic fills only a small part of its
+area, which follows from the outline target, and the spare area carries
+decap.
 
 Budgets
 -------

@@ -15,41 +15,42 @@ five staggered shift phases).
 
 ![Placed top level](runs/hacc_top_placed.png)
 
-The design is not signed off. Both levels are synthesized, scan-stitched
-and placed; clock trees, routing, GDS and the full sign-off run come next.
+The design is not signed off. The partition `hacc_slice` is routed to GDS
+and its full sign-off run gives SIGNOFF PASS (runs/signoff_hacc_slice.txt).
+The top is placed, has its clock tree and is globally routed; its detailed
+routing, GDS and sign-off come next.
 
 ## Targets and results
 
 Figures come from the runs named in [runs/index.rst](runs/index.rst), on the
-commits given there (placement at commit 5068c4e, the bench at commit
-27ce61d). Slack is at the slow corner in func mode, before the clock
-tree.
+commits given there: the partition's sign-off at commit 227dfd7, the top's
+global route at commit ef51847, the bench at commit 27ce61d.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | placed: partition +85 ps, top +32 ps (ideal clocks) | open: no clock tree or routing yet |
+| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition, signed off: setup +65 ps, hold +11.5 ps (func, worst corners); top at global route, func: setup -6.3 ps at SS, hold +5.4 ps at FF | partition met; top open |
 | Sustained rate at half occupancy | at least 3.0 postings a cycle | 3.269 (bench run test=workload) | met |
 | First-probe latency | at most 10 cycles | 8 cycles (bench assertion) | met in the bench |
 | Cells | about 21,000 a partition, 16,000 of the top's own | 5,373 a partition, 35,916 at the top, placed (4,260 and 18,069 after synthesis) | estimate; see the first synthesis record |
 | Macros | 34 | 34 (32 register files, 2 spill RAMs) | met |
-| Outline | near 2.5:1, long side east-west | 453.6 x 181.44 um, 2.50:1 | met at placement |
-| Partition utilization | 52% | 51.0% at placement | met within the check's 2 points |
+| Outline | near 2.5:1, long side east-west | 521.10 x 208.44 um, 2.50:1 | met at global route |
+| Partition utilization | 52% | 51.8% routed | met |
 | Channels between partitions | at most 12 um | 11.99 um | met |
 | Pin edges | fabric north, through-bus west/east, test south | as specified, checked by the floorplan check | met |
 | Layers | partition M1 to M5, top M1 to M7, M8 and M9 power | as configured, checked by the floorplan check | met at placement |
-| SLVT share | at most 35% of cells | partition 2.3%, top 0% (placed) | met at placement |
-| Hold buffers | under 8% of cell area | not measured (no hold repair yet) | open |
-| Static IR drop | 0.3% partition, 2.1% top, at the workload | not measured | open |
+| SLVT share | at most 35% of cells | partition 1.6% routed, top 0% placed | met; no script yet on the final netlists |
+| Hold buffers | under 8% of cell area | partition 3.0% routed, top 6.4% after the clock tree | met so far; no script yet on the final netlists |
+| Static IR drop | 0.3% partition, 2.1% top, at the workload | partition 0.24% (sign-off); top not measured | partition met; top open |
 | Shift phases apart at the flops | at least 1.5 ns | not measured (no clock tree yet) | open |
-| Setup and hold in func, shift, capture at SS and FF | met | not measured | open |
 | Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain | all 40 flushed in the shift simulation on the placed netlists |
 
 ## What is open
 
-- Clock trees, routing, GDS, hand-off views and the full sign-off at both
-  levels, with `make signoff`.
-- The top's north strip showed a global-route overflow of 15,855 in a
-  probe at placement; it must be cleared before detailed routing.
+- The top's detailed routing, GDS and full sign-off, the hand-off views of
+  both levels, and `make signoff`. At global route the top still has 2 to 3
+  edges one track over capacity and one drain path 6 ps short at SS.
+- The north strip grew from the plan's 18 um to 54 um to route, and the die
+  from about 425 x 170 um to 521.1 x 208.44 um.
 - Flat timing across the hierarchy, and the scripts for IR at the shift
   workload, the threshold mix, hold-buffer area and phase separation. The
   scan shift and four-state reset simulations run on the placed netlists and
