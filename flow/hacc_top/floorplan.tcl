@@ -36,14 +36,18 @@ global die_height side_column die_width dbu queue_band
 # for its port wiring, and a column of 544 scan flops (about 220 um2 with
 # their inverters) along the edge.
 #
-# Channels: 222 sites (11.988 um) stay under the 12 um limit.
+# Channels of 11.976 um stay under the 12 um limit and make the distance
+# from one partition to the next (56.256 um) a whole number of M5 pitches.
+# With the first partition on the M5 pitch too, every pin on the
+# partitions' north and south edges lands on a track of the top; the router
+# found no access point for 807 of them when the channels were 11.988 um.
 set site_width 0.054
 set row_height 0.27
 set core_margin 2.16
 set south_strip 8.10
 set north_strip 54.0
 set queue_band 24.3
-set channel_width 11.988
+set channel_width 11.976
 set aspect_ratio 2.5
 
 # partition abstract, from the database or else from the LEF named on the
@@ -80,7 +84,9 @@ set die_width [expr {2 * $core_margin + 2 * $side_column + $row_span}]
 
 # partition k from the west
 proc slice_x {k} {
-  return [expr {$::core_margin + $::side_column + $k * ($::slice_width + $::channel_width)}]
+  set m5_pitch 0.048
+  set first [expr {$m5_pitch * round(($::core_margin + $::side_column) / $m5_pitch)}]
+  return [expr {$first + $k * ($::slice_width + $::channel_width)}]
 }
 
 if {[info commands ord::get_db] eq ""} {

@@ -40,16 +40,16 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The partition's views are read as they stand, and only their checksums
-# count: the partition's own flow rewrites them, and a rule here must never
-# start it.
+# The top needs the partition's views, so a clean build makes them through
+# the partition's own rules first. Only their checksums decide whether the
+# top's synthesis runs again.
 TOP_SLICE_VIEWS = $(SLICE_VIEWS)/hacc_slice.lef $(SLICE_VIEWS)/hacc_slice_slow.lib \
   $(SLICE_VIEWS)/hacc_slice_fast.lib
 
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(filter-out $(TOP_SLICE_VIEWS),$(TOP_MACRO_LIBS)) \
   $(TOP_ROOT)/tools/synth_top.tcl
 
-$(TOP_BUILD)/stamps/synth.sum: $(TOP_SYNTH_INPUTS) top-always
+$(TOP_BUILD)/stamps/synth.sum: $(TOP_SYNTH_INPUTS) top-always | $(TOP_SLICE_VIEWS)
 	$(call top_stamp,$(TOP_CELL_LIBS) $(TOP_DONT_USE),$(SLICE_VIEWS)/hacc_slice_slow.lib)
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth.sum
