@@ -130,7 +130,7 @@ probe.
      - not routed
      - 4,980
    * - :doc:`top_route`, north strip 54 um
-     - after 3d8c914
+     - ef51847
      - hacc_top
      - placement
      - 0 (+32 worst, ideal clocks)
@@ -140,7 +140,7 @@ probe.
      - not routed
      - 4,328
    * - :doc:`top_route`, clock tree and global route
-     - after 3d8c914
+     - ef51847
      - hacc_top
      - global route
      - -6 (SS), +263 (FF)
@@ -149,3 +149,13 @@ probe.
      - 2 (3 on a fresh route)
      - not routed
      - 4,757
+   * - :doc:`top_route`, partitions on the M5 track grid, detailed route
+     - d1d4c4d
+     - hacc_top
+     - detailed route
+     - 0 (+12 SS on global-route wires), +352 (FF)
+     - 0
+     - +21 (SS), +5 (FF)
+     - 1 (global route)
+     - 0 (router)
+     - not kept

@@ -231,3 +231,32 @@ spill banks in shift. The flow's own constraints leave ``scan_en`` free at
 300 ps there. That path is out of every sign-off mode but shift, where
 the period is 10 ns. The supply points in the sign-off configuration must be
 copied again from the new grid.
+
+Detailed routing
+----------------
+
+A first detailed route of this layout stopped at once: the router found no
+access point for 807 pins of the partitions, because their north-edge pins
+stand on the partition's own M5 tracks (0.012 um plus a multiple of
+0.048 um from its origin) and the 11.988 um channels put each partition at
+a fraction of that pitch on the top's grid. With channels of 11.976 um the
+distance from one partition to the next is 56.256 um, a whole number of
+pitches, and the first partition is placed on the pitch too. The rerun on
+commit d1d4c4d gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - overflow after the clock tree's global route
+     - 1 gcell edge, one track over the reserve
+   * - setup WNS, SS / FF, global-route wires
+     - +11.8 / +352.4 ps
+   * - hold WNS, SS / FF
+     - +21.3 / +5.2 ps
+   * - detailed route
+     - 0 violations, 0 antenna violations, 4 s on 6 threads
+
+Timing on the routed wires and sign-off of the top have not been run at
+this point.

@@ -21,6 +21,10 @@ export ADDITIONAL_LEFS = $(SLICE_VIEWS)/hacc_slice.lef \
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/hacc_slice_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# GDS: each partition's own layout is merged in; the spill RAM has none
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/hacc_slice/final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
 # Both corners from placement on, so that hold is repaired at the fast one.
 # The spill bank has only a typical view, in both.
 export CORNERS = slow fast

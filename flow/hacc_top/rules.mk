@@ -173,3 +173,34 @@ top-early: $(TOP_BUILD)/placed.odb
 
 .PHONY: top-always
 top-always:
+
+# Detailed routing, fill and the GDS, each from the saved database of the
+# stage before, since a new placement clears the flow's folder
+$(TOP_BUILD)/stamps/route.sum: $(TOP_BUILD)/groute.odb top-always
+	$(call top_stamp,)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route.sum
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	cp $(TOP_BUILD)/groute.odb $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_BUILD)/cts.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	$(TOP_FLOW_MAKE) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+
+$(TOP_BUILD)/stamps/final.sum: $(TOP_BUILD)/route.odb $(SLICE_VIEWS)/../final.gds top-always
+	$(call top_stamp,)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/final.sum
+	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_2_route.odb
+	cp $(TOP_BUILD)/cts.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	$(TOP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb
+	@test -f $@
+
+.PHONY: top-route top-final
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
