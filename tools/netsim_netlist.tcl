@@ -32,20 +32,7 @@ if {$bypass_from ne ""} {
 }
 
 # taps, fill and decaps have supply pins alone and no function
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {$signals == 0} {
-      lappend physical [$master getName]
-    }
-  }
-}
+source [file join [file dirname [info script]] physical_cells.tcl]
 
 write_verilog -remove_cells $physical $::env(NETSIM_NETLIST)
 puts "netlist: $::env(NETSIM_NETLIST), [llength [$block getInsts]] instances in the database"
