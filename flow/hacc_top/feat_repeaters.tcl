@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] floorplan.tcl]
 # Each bit crosses the die in one cycle on M6, over the partitions. We give
 # it a repeater in the middle of each side column, at each column's edge and
 # in each channel, so that no hop is longer than about 60 um, and keep the
-# repair steps off them. Each repeater stands at the height of its bit.
+# repair steps off them. Each repeater stands at the height of its bit. Its
+# output net takes a name of its own, since a netlist reader rejects a cell
+# and a net of the same name.
 set block [ord::get_db_block]
 set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set stops [list [expr {$core_margin + $side_column / 2}] [expr {[slice_x 0] - $channel_width / 2}]]
@@ -32,7 +34,7 @@ foreach inst [$stage2 getRegionInsts] {
     set name "feat_repeater_${bits}_[incr index]"
     set repeater [odb::dbInst_create $block $repeater_master $name]
     [$repeater findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "feat_hop_${bits}_${index}"]
     [$repeater findITerm Y] connect $net
     $repeater setLocation [expr {round($x * $dbu)}] $y
     $repeater setPlacementStatus PLACED
