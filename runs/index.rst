@@ -159,3 +159,13 @@ probe.
      - 1 (global route)
      - 0 (router)
      - not kept
+   * - :doc:`top_signoff`, first full sign-off run
+     - efa627f
+     - hacc_top
+     - routed, sign-off
+     - 0 (+20 worst, func SS)
+     - 0
+     - +5 (FF)
+     - 0
+     - 0
+     - 4,773

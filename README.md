@@ -17,38 +17,41 @@ five staggered shift phases).
 
 The design is not signed off. The partition `hacc_slice` is routed to GDS
 and its full sign-off run gives SIGNOFF PASS (runs/signoff_hacc_slice.txt).
-The top is placed, has its clock tree and is globally routed; its detailed
-routing, GDS and sign-off come next.
+The top is routed to GDS and its first full sign-off run passes 29 checks
+and fails two: static IR drop at the partitions, and the record row that
+waits for it (runs/signoff_hacc_top.txt, runs/top_signoff.rst).
 
 ## Targets and results
 
 Figures come from the runs named in [runs/index.rst](runs/index.rst), on the
 commits given there: the partition's sign-off at commit 227dfd7, the top's
-global route at commit ef51847, the bench at commit 27ce61d.
+at commit efa627f, the bench at commit 27ce61d.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition, signed off: setup +65 ps, hold +11.5 ps (func, worst corners); top at global route, func: setup -6.3 ps at SS, hold +5.4 ps at FF | partition met; top open |
+| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +65 ps, hold +11.5 ps; top: setup +20 ps, hold +5 ps (worst mode and corner, sign-off) | met at both levels |
 | Sustained rate at half occupancy | at least 3.0 postings a cycle | 3.269 (bench run test=workload) | met |
 | First-probe latency | at most 10 cycles | 8 cycles (bench assertion) | met in the bench |
 | Cells | about 21,000 a partition, 16,000 of the top's own | 5,373 a partition, 35,916 at the top, placed (4,260 and 18,069 after synthesis) | estimate; see the first synthesis record |
 | Macros | 34 | 34 (32 register files, 2 spill RAMs) | met |
-| Outline | near 2.5:1, long side east-west | 521.10 x 208.44 um, 2.50:1 | met at global route |
+| Outline | near 2.5:1, long side east-west | 521.10 x 208.44 um, 2.50:1 | met |
 | Partition utilization | 52% | 51.8% routed | met |
 | Channels between partitions | at most 12 um | 11.99 um | met |
 | Pin edges | fabric north, through-bus west/east, test south | as specified, checked by the floorplan check | met |
 | Layers | partition M1 to M5, top M1 to M7, M8 and M9 power | as configured, checked by the floorplan check | met at placement |
 | SLVT share | at most 35% of cells | partition 1.6% routed, top 0% placed | met; no script yet on the final netlists |
-| Hold buffers | under 8% of cell area | partition 3.0% routed, top 6.4% after the clock tree | met so far; no script yet on the final netlists |
-| Static IR drop | 0.3% partition, 2.1% top, at the workload | partition 0.24% (sign-off); top not measured | partition met; top open |
+| Hold buffers | under 8% of cell area | partition 3.0% routed, top 6.4% after the clock tree | no script yet on the final netlists |
+| Static IR drop | 0.3% partition, 2.1% top, at the workload | partition 0.24%; top 7.00% VDD, 9.94% VSS (sign-off) | partition met; top missed, see runs/top_signoff.rst |
 | Shift phases apart at the flops | at least 1.5 ns | not measured (no clock tree yet) | open |
 | Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain | all 40 flushed in the shift simulation on the placed netlists |
 
 ## What is open
 
-- The top's detailed routing, GDS and full sign-off, the hand-off views of
-  both levels, and `make signoff`. At global route the top still has 2 to 3
-  edges one track over capacity and one drain path 6 ps short at SS.
+- Static IR drop at the top, 7.00% on VDD and 9.94% on VSS against 2.1%,
+  at the partitions, whose register files draw most of the power
+  (runs/top_signoff.rst gives the cause and the next steps), and the record
+  row of the top that waits for it. Both stand in signoff/pending.
+- The hand-off views of both levels, and `make signoff`.
 - The north strip grew from the plan's 18 um to 54 um to route, and the die
   from about 425 x 170 um to 521.1 x 208.44 um.
 - Flat timing across the hierarchy, and the scripts for IR at the shift
