@@ -10,8 +10,9 @@ second review of the revised plan. Each fix is now part of the specification.
 The last column says whether the covering test or run has passed. The
 testbench runs are named by their plusargs (``test=spill`` and so on), with
 the case inside the run in quotes where one is named. The bench results are
-from the sign-off bench check on the RTL of commit 27ce61d, and the scan
-simulation ran on the placed netlists, since nothing is routed yet.
+from the sign-off bench check on the RTL of commit 27ce61d. The scan
+simulation ran on the placed netlists, and sign-off's crossings and IR
+checks on the routed levels (commits 227dfd7 and efa627f).
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +121,7 @@ simulation ran on the placed netlists, since nothing is routed yet.
        is sampled only after the synchronized done.
      - ``test=mbist``, a fault injected at the last address read, and
        sign-off crossings
-     - bench passed, sign-off crossings not yet run on a final layout
+     - passed, in the bench and in sign-off crossings at both levels
    * - R9
      - Four 16-entry queues of 63 bits are 4,032 scan flops and about
        12,000 cells with their write muxes. The top's own count came to at
@@ -147,7 +148,8 @@ simulation ran on the placed netlists, since nothing is routed yet.
        its pad.
      - sign-off IR at both levels with the bump sources, and the project's
        IR script for the shift workload
-     - not yet run
+     - partition passed (0.24%); top failed (7.00% VDD, 9.94% VSS);
+       the shift-workload script not yet written
    * - S1
      - A posting of ID X reaches the probe limit while the spill output is
        still full, and the compare stage holds it. Later postings of X wait
