@@ -32,7 +32,7 @@ at commit efa627f, the bench at commit 27ce61d.
 | Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +65 ps, hold +11.5 ps; top: setup +20 ps, hold +5 ps (worst mode and corner, sign-off) | met at both levels |
 | Sustained rate at half occupancy | at least 3.0 postings a cycle | 3.269 (bench run test=workload) | met |
 | First-probe latency | at most 10 cycles | 8 cycles (bench assertion) | met in the bench |
-| Cells | about 21,000 a partition, 16,000 of the top's own | 5,373 a partition, 35,916 at the top, placed (4,260 and 18,069 after synthesis) | estimate; see the first synthesis record |
+| Cells | about 21,000 a partition, 16,000 of the top's own | 5,807 a partition and 33,352 at the top, routed (4,260 and 18,069 after synthesis) | under the estimate; see the first synthesis record |
 | Macros | 34 | 34 (32 register files, 2 spill RAMs) | met |
 | Outline | near 2.5:1, long side east-west | 521.10 x 208.44 um, 2.50:1 | met |
 | Partition utilization | 52% | 51.8% routed | met |
