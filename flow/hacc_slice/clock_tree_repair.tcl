@@ -7,15 +7,14 @@ set dbu [$block getDbUnitsPerMicron]
 # Bank branch
 #
 # The banks hang on a branch of their own that leaves the trunk right behind
-# the tree's first buffer, with one buffer at each bank's clock pins. The
-# branch has three stages where the flops have six, so the banks are clocked
-# a little ahead of the flops that feed them and their 50 ps hold time needs
-# no buffers at their inputs. A long bare wire from the trunk to the pins
-# would be slower than the whole tree, and would load the trunk. The two
-# clock pins of a bank load its buffer with 50 fF, a hundred times a flop's,
-# so that buffer is a large one.
+# the tree's first buffer. Each bank port has its own clock gate, which sits
+# beside the bank's clock pins and hangs straight on the branch, so a bank is
+# clocked three stages from the port where the flops are six, a little ahead
+# of the flops that feed it, and its 50 ps hold time needs no buffers at its
+# inputs. A clock pin loads its gate with 25 fF, fifty times a flop's, so the
+# gates are sized up.
 if {![info exists ::bank_clock_pins] || [llength $::bank_clock_pins] == 0} {
-  utl::error FLW 913 "no bank clock pins were taken off before the tree"
+  utl::error FLW 913 "no bank clock gates were taken off before the tree"
 }
 
 set first_buffer {}
@@ -39,28 +38,27 @@ proc place_beside {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# pins of each bank, with the point where its buffer goes, 1.5 um into the core
-set banks {}
-foreach entry $::bank_clock_pins {
-  lassign $entry inst_name pin
-  dict lappend banks $inst_name $pin
-}
 set branch_buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
-set bank_buffer_master [$db findMaster BUFx16f_ASAP7_75t_R]
+set bank_gate_master [$db findMaster ICGx5_ASAP7_75t_R]
 
+# gates beside their bank's pins, 1.5 um into the core
 set sum_x 0
 set sum_y 0
-set sites {}
-dict for {inst_name pins} $banks {
+set gates {}
+foreach entry $::bank_clock_pins {
+  lassign $entry inst_name gate_name
   set inst [$block findInst $inst_name]
-  set box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set gate [$block findInst $gate_name]
+  $gate swapMaster $bank_gate_master
+  set box [[$inst findITerm rclk] getBBox]
   set offset [expr {int(1.5 * $dbu)}]
   if {[$inst getOrient] eq "MY"} {
     set x [expr {[$box xMax] + $offset}]
   } else {
-    set x [expr {[$box xMin] - $offset - [$bank_buffer_master getWidth]}]
+    set x [expr {[$box xMin] - $offset - [$bank_gate_master getWidth]}]
   }
-  lappend sites [list $inst_name $x [$box yCenter]]
+  place_beside $gate $x [$box yCenter]
+  lappend gates $gate
   incr sum_x $x
   incr sum_y [$box yCenter]
 }
@@ -70,23 +68,11 @@ set branch_net [odb::dbNet_create $block bank_clock]
 $branch_net setSigType CLOCK
 [$branch findITerm A] connect $trunk
 [$branch findITerm Y] connect $branch_net
-place_beside $branch [expr {$sum_x / [llength $sites]}] [expr {$sum_y / [llength $sites]}]
-
-set index 0
-foreach site [lsort -dictionary -index 0 $sites] {
-  lassign $site inst_name x y
-  set buffer [odb::dbInst_create $block $bank_buffer_master bank_clock_buffer_$index]
-  set net [odb::dbNet_create $block bank_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch_net
-  [$buffer findITerm Y] connect $net
-  foreach pin [dict get $banks $inst_name] {
-    [[$block findInst $inst_name] findITerm $pin] connect $net
-  }
-  place_beside $buffer $x $y
-  incr index
+place_beside $branch [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]
+foreach gate $gates {
+  [$gate findITerm CLK] connect $branch_net
 }
-utl::info FLW 915 "banks hung on [$trunk getName] over bank_clock_branch and $index bank buffers"
+utl::info FLW 915 "[llength $gates] bank clock gates hung on [$trunk getName] over bank_clock_branch"
 detailed_placement
 
 # Port delays now count from the registers' mean arrival, so the constraints
