@@ -158,3 +158,43 @@ reset-sim-negative: $(NETSIM)/cells.f $(SLICE_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	  echo "the reset check passed a netlist that was never reset"; exit 1; fi
 	@grep -q 'unknown at' $(NETSIM)/negative/reset_none.log
 	@echo "the reset check failed the netlist without reset, as it must"
+
+# Shift activity for the IR analysis of the shift workload
+# The final netlists go through the shift with random data in every chain,
+# and the window after the chains are full is dumped as VCD. The chain lists
+# are those beside the databases.
+SHIFT_IR ?= $(BUILD)/shift_ir
+SHIFT_SLICE_DB ?= $(BUILD)/hacc_slice/final.odb
+SHIFT_TOP_DB ?= $(BUILD)/hacc_top/final.odb
+SHIFT_SLICE_CHAINS ?= $(dir $(SHIFT_SLICE_DB))scan_chains.txt
+SHIFT_TOP_CHAINS ?= $(dir $(SHIFT_TOP_DB))scan_chains.txt
+SHIFT_FRAMES ?= 20
+SHIFT_VCD ?= $(SHIFT_IR)/shift.vcd
+
+.PHONY: shift-activity
+$(SHIFT_IR)/hacc_slice_final.v: FORCE
+	@mkdir -p $(SHIFT_IR)
+	@$(call netsim_netlist,$(SHIFT_SLICE_DB),$@,$(SHIFT_IR)/hacc_slice_netlist.log)
+
+$(SHIFT_IR)/hacc_top_final.v: FORCE
+	@mkdir -p $(SHIFT_IR)
+	@$(call netsim_netlist,$(SHIFT_TOP_DB),$@,$(SHIFT_IR)/hacc_top_netlist.log)
+
+$(SHIFT_IR)/top_chains.txt: FORCE
+	@mkdir -p $(SHIFT_IR)
+	@{ $(call top_chain_table,$(SHIFT_TOP_CHAINS)); \
+	  for slice in 0 1 2 3; do $(call slice_chain_table,$(SHIFT_SLICE_CHAINS),$$((8 * slice + 8))); done; \
+	} | sort -n > $@
+
+shift-activity: $(SHIFT_VCD)
+
+$(SHIFT_VCD): $(NETSIM)/cells.f $(SHIFT_IR)/hacc_slice_final.v $(SHIFT_IR)/hacc_top_final.v \
+  $(SHIFT_IR)/top_chains.txt tests/ir/hacc_top_shift_activity_tb.sv FORCE
+	@echo "shift activity of hacc_top, $(SHIFT_TOP_DB) with $(SHIFT_SLICE_DB)"
+	@rm -f $@
+	@$(call netsim_run,hacc_top_shift_activity_tb,-nospecify $(NETSIM_MODELS) \
+	  $(SHIFT_IR)/hacc_slice_final.v $(SHIFT_IR)/hacc_top_final.v \
+	  tests/scan/scan_chain_pkg.sv tests/ir/hacc_top_shift_activity_tb.sv,\
+	  +chains=$(SHIFT_IR)/top_chains.txt +vcd=$@ +frames=$(SHIFT_FRAMES),$(SHIFT_IR)/shift_activity.log,all 40 chains shift)
+	@grep 'hacc_top activity:' $(SHIFT_IR)/shift_activity.log
+	@test -s $@ || { echo "no activity written to $@"; exit 1; }
