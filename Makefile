@@ -285,3 +285,9 @@ run-pictures: $(SLICE)/placed.odb $(BUILD)/hacc_top/placed.odb
 	SLICE_DEF=$(SLICE)/placed.def SLICE_PICTURE=runs/hacc_slice_placed.png \
 	PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/hacc_slice/picture.tcl > $(SLICE_WORK)/run_picture.log 2>&1
+
+# Hand-off views and the project's own checks on the final layouts. They use
+# the partition's and the top's variables above, so they come last.
+include flow/handoff.mk
+include flow/checks/ir.mk
+include flow/checks/final_checks.mk
