@@ -4,12 +4,13 @@ POPPY ?= poppy
 NETSIM := $(BUILD)/netsim
 NETSIM_THREADS ?= 2
 
-# Netlists and chain lists, the placed ones unless given. A final netlist
-# can be named directly, or written from its database.
+# Netlists and chain lists, the placed ones unless given. A netlist is
+# written from its database and named after it (hacc_slice_final.v from
+# final.odb).
 NETSIM_SLICE_DB ?= $(BUILD)/hacc_slice/placed.odb
 NETSIM_TOP_DB ?= $(BUILD)/hacc_top/placed.odb
-SLICE_SIM_NETLIST ?= $(NETSIM)/hacc_slice_placed.v
-TOP_SIM_NETLIST ?= $(NETSIM)/hacc_top_placed.v
+SLICE_SIM_NETLIST ?= $(NETSIM)/hacc_slice_$(basename $(notdir $(NETSIM_SLICE_DB))).v
+TOP_SIM_NETLIST ?= $(NETSIM)/hacc_top_$(basename $(notdir $(NETSIM_TOP_DB))).v
 SLICE_SIM_CHAINS ?= $(BUILD)/hacc_slice/scan_chains.txt
 TOP_SIM_CHAINS ?= $(BUILD)/hacc_top/scan_chains.txt
 
@@ -41,11 +42,11 @@ netsim_netlist = test -f $(1) || { echo "missing $(1)"; exit 1; }; \
   $(LAYPNR) -no_splash -threads $(NETSIM_THREADS) -exit tools/netsim_netlist.tcl > $(3) 2>&1 \
   || { tail -20 $(3); exit 1; }
 
-$(NETSIM)/hacc_slice_placed.v: FORCE
+$(SLICE_SIM_NETLIST): FORCE
 	@mkdir -p $(NETSIM)
 	@$(call netsim_netlist,$(NETSIM_SLICE_DB),$@,$(NETSIM)/hacc_slice_netlist.log)
 
-$(NETSIM)/hacc_top_placed.v: FORCE
+$(TOP_SIM_NETLIST): FORCE
 	@mkdir -p $(NETSIM)
 	@$(call netsim_netlist,$(NETSIM_TOP_DB),$@,$(NETSIM)/hacc_top_netlist.log)
 
