@@ -7,6 +7,11 @@ set bump_pitch 50.0
 set bump_origin 25.0
 set pad_width 16.0
 
+# A pad joins each strap under it along its whole width. The strap is fed at
+# four points 4 um apart under the pad, rather than at the pad's centre line
+# alone, which would crowd each bump's current into a single point a strap.
+set feed_offsets {-6.0 -2.0 2.0 6.0}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -36,8 +41,11 @@ for {set row 0} {$row < $rows} {incr row} {
     set x [expr {$bump_origin + $column * $bump_pitch}]
     set y [expr {$bump_origin + $row * $bump_pitch}]
     foreach strap $straps($net_name) {
-      if {abs($strap - $x) <= $pad_width / 2} {
-        lappend points($net_name) [format {["M9", %.3f, %.1f]} $strap $y]
+      if {abs($strap - $x) > $pad_width / 2} {
+        continue
+      }
+      foreach along $feed_offsets {
+        lappend points($net_name) [format {["M9", %.3f, %.1f]} $strap [expr {$y + $along}]]
       }
     }
   }

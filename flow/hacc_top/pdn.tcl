@@ -7,10 +7,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 #
-# M8 and M9 carry the current from the bumps across the die, 1.6 um straps
-# with the two nets interleaved every 3.12 um, so that every bump pad spans
-# at least two straps of its own net. M7 and M6 step it down to the M5
-# straps of the strips and to the partitions' own M5 straps.
+# M8 and M9 carry the current from the bumps across the die. Their straps
+# repeat every 5.556 um, 18 to the 100 um between two bumps of one net in a
+# row, and the offset puts each bump column halfway between a VDD and a VSS
+# strap, so every pad of either net spans three straps of its own. At
+# 1.7 um they are as wide as the 1 um spacing of wide M8 and M9 allows.
+# M7 and M6 step the current down to the M5 straps of the strips and to the
+# partitions' own M5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -21,9 +24,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # rails and straps add well under 1 mV of drop.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.54
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.52 -pitch 6.24 -offset 1.6
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.52 -pitch 6.24 -offset 1.6
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.078 -pitch 5.556 -offset 4.783
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.078 -pitch 5.556 -offset 4.783
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -35,9 +38,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions, whose M5 supply straps meet the M6 straps above them
+#
+# A partition draws about 26 mW through its thin M5 straps, a density ten
+# times the strips'. Over the partitions M6 comes at twice the core's
+# density, so that each strap of either net has a via to M6 of its own net
+# every 2.7 um. M7 comes every 2.7 um over the whole die for the same
+# reason.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells hacc_slice \
   -halo {0 0 0 0}
+add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 2.7
 add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # spill banks, whose M4 rails meet the M5 straps above them
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 \
