@@ -30,6 +30,12 @@ help:
 	@echo "                    the project's checks of the placed levels"
 	@echo "make ci-checks-negative    the same checks on damaged inputs, which must fail"
 	@echo "make run-pictures   pictures of the placed levels for runs/"
+	@echo "make handoff        GDS, LEF, Liberty, SPEF, netlists and SDC of both levels"
+	@echo "make final-checks   flat timing, threshold mix, hold buffers, shift phases and"
+	@echo "                    floorplan of the routed levels"
+	@echo "make shift-ir       IR drop of both levels at 1.25 times the shift workload"
+	@echo "make signoff        everything from the committed files, the sign-off command"
+	@echo "                    on both levels and the project's own checks"
 
 FORCE:
 
@@ -291,3 +297,34 @@ run-pictures: $(SLICE)/placed.odb $(BUILD)/hacc_top/placed.odb
 include flow/handoff.mk
 include flow/checks/ir.mk
 include flow/checks/final_checks.mk
+
+# Sign-off of both levels from the committed files. Every level is built to
+# GDS and hand-off views, the sign-off command judges the partition and then
+# the top, and the project's own checks run on the final layouts. Every step
+# runs even after another failed; the summary ends with one verdict line.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+FINAL_NETSIM := NETSIM=$(BUILD)/netsim_final NETSIM_SLICE_DB=$(SLICE)/final.odb \
+  NETSIM_TOP_DB=$(BUILD)/hacc_top/final.odb
+
+# $(1) step name, $(2) command
+signoff_step = echo "== $(1)"; \
+  if ( $(2) ); then echo "PASS  $(1)" >> $(SIGNOFF_SUMMARY); \
+  else echo "FAIL  $(1)" >> $(SIGNOFF_SUMMARY); fi
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff_$(1).log; \
+  tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS'
+
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-final slice-views top-final handoff
+	@rm -f $(SIGNOFF_SUMMARY)
+	@$(call signoff_step,sign-off of hacc_slice,$(call signoff_level,hacc_slice))
+	@$(call signoff_step,sign-off of hacc_top,$(call signoff_level,hacc_top))
+	@$(call signoff_step,hand-off views,$(MAKE) handoff-check)
+	@$(call signoff_step,flat timing and final floorplan,$(MAKE) -k final-checks)
+	@$(call signoff_step,IR at the shift workload,$(MAKE) shift-ir)
+	@$(call signoff_step,scan shift of the final netlists,$(MAKE) slice-scan-sim top-scan-sim $(FINAL_NETSIM))
+	@$(call signoff_step,four-state reset of the final netlists,$(MAKE) reset-sim $(FINAL_NETSIM))
+	@cat $(SIGNOFF_SUMMARY)
+	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "make signoff: FAIL"; exit 1; fi
+	@echo "make signoff: PASS"
