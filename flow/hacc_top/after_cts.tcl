@@ -35,7 +35,7 @@ repair_timing -setup -verbose
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* \
   */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 set_dont_use $delay_cells
 
 adopt_fenced_cells [$block getInsts]

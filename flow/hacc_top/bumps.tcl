@@ -1,10 +1,15 @@
 # Supply sources for sign-off, where the M9 straps pass under each bump
 
-# The bumps stand on a 50 um grid from (25, 25) um, VDD and VSS alternating
-# along rows and columns. A pad is taken as 16 um wide until the package
-# drawing gives it. Bumps whose pad would overhang the die are left out.
+# The bumps stand on a 50 um grid from (61.1, 25) um, VDD and VSS
+# alternating along rows and columns. The columns are placed so that each
+# partition's centre lies within 9.4 um of the midpoint between a VDD and a
+# VSS bump of the row through the partitions, since the partitions draw most
+# of the current; M9's straps follow the columns (the top's grid script). A
+# pad is taken as 16 um wide until the package drawing gives it. Bumps whose
+# pad would overhang the die are left out.
 set bump_pitch 50.0
-set bump_origin 25.0
+set bump_origin_x 61.1
+set bump_origin_y 25.0
 set pad_width 16.0
 
 # A pad joins each strap under it along its whole width. The strap is fed at
@@ -30,16 +35,16 @@ foreach net_name {VDD VSS} {
   set straps($net_name) [lsort -real -unique $straps($net_name)]
 }
 
-set columns [expr {int(([$die xMax] / double($dbu) - $bump_origin - $pad_width / 2) / $bump_pitch) + 1}]
-set rows [expr {int(([$die yMax] / double($dbu) - $bump_origin - $pad_width / 2) / $bump_pitch) + 1}]
+set columns [expr {int(([$die xMax] / double($dbu) - $bump_origin_x - $pad_width / 2) / $bump_pitch) + 1}]
+set rows [expr {int(([$die yMax] / double($dbu) - $bump_origin_y - $pad_width / 2) / $bump_pitch) + 1}]
 foreach net_name {VDD VSS} {
   set points($net_name) {}
 }
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    set x [expr {$bump_origin + $column * $bump_pitch}]
-    set y [expr {$bump_origin + $row * $bump_pitch}]
+    set x [expr {$bump_origin_x + $column * $bump_pitch}]
+    set y [expr {$bump_origin_y + $row * $bump_pitch}]
     foreach strap $straps($net_name) {
       if {abs($strap - $x) > $pad_width / 2} {
         continue

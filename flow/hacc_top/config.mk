@@ -85,5 +85,9 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/after_cts.tcl
 # Hold repair aims just below zero, on top of the constraints' 10 ps hold
 # uncertainty. At +5 ps the repair also padded every end that met hold
 # narrowly: 2,650 buffers for 178 ends at global route, and hold buffers
-# came to 9.5% of the cell area against a limit of 8%.
-export HOLD_SLACK_MARGIN = -1
+# came to 9.5% of the cell area against a limit of 8%. The hooks after the
+# tree and after global routing repair hold with the kit's delay cells; the
+# flow's own repair after global routing leaves hold to them.
+export TOP_HOLD_MARGIN = -1
+export HOLD_SLACK_MARGIN = -1000
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/after_global_route.tcl

@@ -9,9 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #
 # M8 and M9 carry the current from the bumps across the die. Their straps
 # repeat every 5.556 um, 18 to the 100 um between two bumps of one net in a
-# row, and the offset puts each bump column halfway between a VDD and a VSS
-# strap, so every pad of either net spans three straps of its own. At
-# 1.7 um they are as wide as the 1 um spacing of wide M8 and M9 allows.
+# row, and the offset puts each bump column (from 61.1 um, the bump script)
+# halfway between a VDD and a VSS strap, so every pad of either net spans
+# three straps of its own. At 1.7 um they are as wide as the 1 um spacing
+# of wide M8 and M9 allows.
 # M7 and M6 step the current down to the M5 straps of the strips and to the
 # partitions' own M5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -26,7 +27,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.078 -pitch 5.556 -offset 4.783
-add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.078 -pitch 5.556 -offset 4.783
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.078 -pitch 5.556 -offset 1.991
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -66,7 +66,7 @@ top-synth: $(TOP_BUILD)/synth.v
 
 # layout through placement
 TOP_LATER_HOOKS = $(addprefix $(TOP_FLOW)/,place_groute.tcl before_cts.tcl after_cts.tcl \
-  groute_report.tcl)
+  after_global_route.tcl groute_report.tcl)
 TOP_FLOW_HOOKS = $(filter-out $(TOP_LATER_HOOKS),$(wildcard $(TOP_FLOW)/*.tcl)) \
   $(TOP_FLOW)/config.mk $(TOP_FLOW)/pin_order.cfg
 TOP_PLACE_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_FLOW_HOOKS)
@@ -140,7 +140,8 @@ top-cts: $(TOP_BUILD)/cts.odb
 # global route after the tree, with timing at both corners in func mode
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/hacc_top/base
 
-$(TOP_BUILD)/stamps/groute.sum: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/groute_report.tcl $(TOP_FUNC_SDC) \
+$(TOP_BUILD)/stamps/groute.sum: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/after_global_route.tcl \
+  $(TOP_FLOW)/groute_report.tcl $(TOP_FUNC_SDC) \
   $(TOP_FLOW)/congestion_map.py top-always
 	$(call top_stamp,)
 
