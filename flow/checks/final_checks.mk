@@ -100,7 +100,7 @@ flat-timing-negative: $(FINAL_TIMING_INPUTS) $(FINAL_TOP_SPEF_slow) $(FINAL_SLIC
 	grep -v 'create_clock -name scan_clk' constraints/hacc_top_flow.sdc > $(FINAL_NEGATIVE)/unclocked/hacc_top_flow.sdc
 	@if ($(call final_timing,func,slow,$(FINAL_NEGATIVE)/unclocked/hacc_top_func.sdc,$(FINAL_NEGATIVE)/timing_clocks.log,$(FINAL_NEGATIVE)/timing_clocks.rpt,$(FINAL_SLICE_SPEF_slow))) > /dev/null; then \
 	  echo "flat timing passed constraints that leave the phase ring unclocked"; exit 1; fi
-	grep '^FAIL constraints: check_setup' $(FINAL_NEGATIVE)/timing_clocks.log
+	grep '^FAIL unclocked' $(FINAL_NEGATIVE)/timing_clocks.log
 	@if ($(call final_timing,func,slow,constraints/hacc_top_func.sdc,$(FINAL_NEGATIVE)/timing_spef.log,$(FINAL_NEGATIVE)/timing_spef.rpt,$(FINAL_NEGATIVE)/no_such.spef)) > /dev/null; then \
 	  echo "flat timing passed without the partition's wires"; exit 1; fi
 	grep '^FAIL setup: .*no_such.spef is missing' $(FINAL_NEGATIVE)/timing_spef.log

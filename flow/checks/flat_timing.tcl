@@ -115,8 +115,38 @@ result [expr {[llength $bare] == 0}] annotation \
 
 # Unclocked registers, unconstrained endpoints and loops would leave paths
 # out of the slack below.
-set clean [check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+set clean [check_setup -multiple_clock -loops -generated_clocks]
 result $clean constraints "check_setup [expr {$clean ? "clean" : "reports the items above"}]"
+
+# In the test modes the register files' clock gates are held shut (the
+# banks are idle there), so their clock pins are unclocked and their inputs
+# unconstrained. Those are expected; any other unclocked register pin or
+# unconstrained endpoint fails.
+set unclocked_report [with_output_to_variable report_text {
+  check_setup -verbose -no_clock -unconstrained_endpoints
+}]
+set expected 0
+set unexpected {}
+foreach line [split $report_text "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match "Warning:*" $pin]} {
+    continue
+  }
+  if {$mode ne "func" && [regexp {(^|/)u_macro/[a-z_]+(\[[0-9]+\])?$} $pin]} {
+    set instance [file dirname $pin]
+    set cell [get_cells -quiet $instance]
+    if {$cell ne "" && [get_property [get_lib_cells -of_objects $cell] name] eq "fakeregfile_128x64"} {
+      incr expected
+      continue
+    }
+  }
+  lappend unexpected $pin
+}
+foreach pin [lrange $unexpected 0 19] {
+  puts "  unclocked or unconstrained: $pin"
+}
+result [expr {[llength $unexpected] == 0}] unclocked \
+  "[llength $unexpected] unclocked pins or unconstrained endpoints, $expected at idle register files"
 
 # slack
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
