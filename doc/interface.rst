@@ -421,6 +421,11 @@ transfer happens on either stream. In ``test_mode`` the reset synchronizers
 are bypassed and ``rst_n`` acts directly, but it never reaches the scan
 phase generator.
 
+The banks are held idle in ``test_mode``, so the clear that follows a reset
+there writes nothing, and the tables keep whatever they held. After
+``test_mode`` falls, ``rst_n`` must be asserted for at least 8 ``clk``
+cycles before traffic, so that the slices clear their tables.
+
 Test access port
 ----------------
 

@@ -347,7 +347,16 @@ Every flop is on a scan chain except the TAP, the phase generator, the first
 stage of each two-flop synchronizer and the reset synchronizers, whose flops
 have an asynchronous clear. Each domain has eight chains balanced by length,
 40 in all. ASAP7's scan flop has only an inverted output, so the chains
-invert. Clock gates take ``scan_en`` on their test enable.
+invert. Clock gates take ``scan_en`` on their test enable, except those of
+the register files (below).
+
+Each register file port is clocked through a clock gate of its own, which
+passes an edge only in a cycle that reads or writes that port. The register
+file's Liberty charges its clock pins on every edge, about 2.2 mW a port at
+800 MHz, and a probe reads all eight banks of a line but writes only one of
+them. The banks are idle in test mode, since ``test_mode`` holds their
+enables low, so these gates have their test enable tied low and leave the
+banks unclocked in shift and capture.
 
 MBIST runs at speed on ``clk`` in ``func``. Each slice runs a March C- test on
 its eight banks in parallel and the top runs one on the spill banks, which
@@ -406,17 +415,26 @@ pins. Test pins are on its south edge.
 Partitions route on M1 to M5 and have their supply pins on M5. The top routes
 signals on M1 to M7, and the through-bus crosses the partitions on M6. M8 and
 M9 carry power alone. The bumps form an array at 50 um pitch with VDD and VSS
-alternating, which puts each rail's bumps 100 um apart along a row. For
-sign-off each bump is modelled as supply sources at the points where the M9
-straps pass under its pad. We take the pad as 16 um wide, which is an
-assumption until the package drawing gives it.
+alternating, which puts each rail's bumps 100 um apart along a row. Its
+columns start at 61.1 um, so that each partition's centre lies within
+9.4 um of the midpoint between a VDD and a VSS bump of the row through the
+partitions. The M8 and M9 straps repeat every 5.556 um (18 to 100 um), with
+each bump column halfway between a VDD and a VSS strap, so every pad spans
+three straps of its own net. Over the partitions M6 comes every 2.7 um a
+net, twice the density of the rest of the die, and M7 every 2.7 um
+everywhere, because a partition draws its 26 mW through thin M5 straps.
+For sign-off each bump is modelled as supply sources at four points along
+each M9 strap of its net under its pad. We take the pad as 16 um wide,
+which is an assumption until the package drawing gives it.
 
 The core clock enters on the north edge. The top's tree delivers it to each
 partition's ``clk`` pin early by that partition's insertion delay, so
 registers on both sides of a partition boundary see about the same arrival.
 Bank clock pins are balanced early against the flops that drive the bank
 inputs, which absorbs the macros' 50 ps hold time without long chains of hold
-buffers.
+buffers. Their sixteen clock gates sit beside the banks' pins on a branch
+that leaves the trunk behind the tree's first buffer, three stages from the
+port where the flops are six.
 
 Sizes
 -----

@@ -9,14 +9,16 @@ package hacc_bench_pkg;
   int unsigned fault_bit = 0;
   bit          fault_value = 1'b0;
 
-  // latency watch: the bench counts clk edges in cycle and names an ID in
-  // watch_id; the register-file model records the cycle of the first write
-  // of a valid entry with that ID
+  // latency watch: the bench counts clk edges in cycle and names up to four
+  // IDs in watch_id; the register-file model records the cycle of the first
+  // write of a valid entry with each of them
+  localparam int WATCHES = 4;
+
   longint unsigned cycle = 0;
   bit              watch_on = 1'b0;
-  logic [31:0]     watch_id = '0;
-  longint unsigned watch_write_cycle = 0;
-  bit              watch_written = 1'b0;
+  logic [31:0]     watch_id[WATCHES] = '{default: '0};
+  longint unsigned watch_write_cycle[WATCHES] = '{default: 0};
+  bit              watch_written[WATCHES] = '{default: 1'b1};
 
   function automatic bit path_has(string path, string part);
     if (part.len() == 0 || part.len() > path.len())

@@ -400,6 +400,34 @@ module hacc_tb;
       fail($sformatf("post_ready low in %0d of %0d idle cycles", low, cycles));
   endtask
 
+  // one beat, each watched ID written 1 to 10 edges after acceptance
+  task automatic watch_beat(logic [31:0] ids[$], logic [255:0] beat, string what);
+    longint unsigned accepted_at;
+    longint unsigned latency;
+
+    for (int w = 0; w < hacc_bench_pkg::WATCHES; w++) begin
+      hacc_bench_pkg::watch_id[w] = w < ids.size() ? ids[w] : '0;
+      hacc_bench_pkg::watch_written[w] = w >= ids.size();
+    end
+    hacc_bench_pkg::watch_on = 1'b1;
+    send(beat);
+    wait_sent();
+    accepted_at = last_accept_cycle;
+    repeat (30) @(posedge clk);
+    hacc_bench_pkg::watch_on = 1'b0;
+
+    foreach (ids[w]) begin
+      if (!hacc_bench_pkg::watch_written[w]) begin
+        fail($sformatf("%s: ID %h was never written to its bank", what, ids[w]));
+      end else begin
+        latency = hacc_bench_pkg::watch_write_cycle[w] - accepted_at;
+        $display("%s: ID %h written %0d edges after acceptance", what, ids[w], latency);
+        if (latency > 10 || latency == 0)
+          fail($sformatf("%s: ID %h written %0d edges after acceptance, limit 10", what, ids[w], latency));
+      end
+    end
+  endtask
+
   function automatic void read_register(logic [7:0] address);
     send(beat_of(command(OP_READ, address)));
   endfunction
@@ -790,8 +818,6 @@ module hacc_tb;
     logic [31:0] chain[$];
     logic [31:0] late[$];
     logic [31:0] watched;
-    longint unsigned accepted_at;
-    longint unsigned latency;
 
     set_plain_hash();
     settle();
@@ -841,22 +867,16 @@ module hacc_tb;
     watched = id_at(2, 77);
     send(beat_of(post(watched, 24'd10)));
     settle(60);
-    hacc_bench_pkg::watch_id = watched;
-    hacc_bench_pkg::watch_written = 1'b0;
-    hacc_bench_pkg::watch_on = 1'b1;
-    send(beat_of(post(watched, 24'd20)));
-    wait_sent();
-    accepted_at = last_accept_cycle;
-    repeat (30) @(posedge clk);
-    hacc_bench_pkg::watch_on = 1'b0;
-    if (!hacc_bench_pkg::watch_written) begin
-      fail("the watched hit was never written to its bank");
-    end else begin
-      latency = hacc_bench_pkg::watch_write_cycle - accepted_at;
-      $display("hit latency %0d cycles", latency);
-      if (latency > 10 || latency == 0)
-        fail($sformatf("first-probe hit written %0d edges after acceptance, limit 10", latency));
-    end
+    watch_beat('{watched}, beat_of(post(watched, 24'd20)), "first-probe hit");
+
+    // one first-probe hit in each slice from a single beat
+    late.delete();
+    for (int s = 0; s < 4; s++)
+      late.push_back(id_at(s, 90));
+    post_each(late);
+    settle(60);
+    watch_beat(late, beat_of(post(late[2], 24'd3), post(late[0], 24'd1), post(late[3], 24'd4), post(late[1], 24'd2)),
+               "first-probe hits in four slices");
 
     end_query();
 
@@ -980,9 +1000,44 @@ module hacc_tb;
     end_query();
     expect_spills(2, 0);
 
+    // queue credits at their edge, in every slice
+    for (int k = 0; k < 4; k++)
+      queue_edge(k);
+
     write_register(REG_PROBE_LIMIT, 8);
     set_reset_hash();
     settle();
+  endtask
+
+  // Walkers keep the slice stalled with its queue full, so that it hands
+  // back credits one at a time (two for beats of three, where walkers and
+  // hits alternate) while a beat with n postings for it waits. A walker is an
+  // ID homed on line 20 whose window of four lines is full, so every posting
+  // of it probes four lines and spills.
+  task automatic queue_edge(int slice);
+    logic [31:0] filler[$];
+    logic [31:0] walker;
+    logic [31:0] stream[$];
+    logic [63:0] slots[4];
+
+    write_register(REG_PROBE_LIMIT, 4);
+    for (int k = 0; k < 32; k++)
+      filler.push_back(id_at(slice, 20));
+    post_each(filler);
+    settle();
+    walker = id_at(slice, 20);
+
+    for (int n = 1; n <= 4; n++) begin
+      stream.delete();
+      for (int i = 0; i < 12 * n; i++)
+        stream.push_back((n == 3 && i % 2 == 1) ? filler[i % 8] : walker);
+      for (int i = 0; i < stream.size(); i += n) begin
+        for (int s = 0; s < 4; s++)
+          slots[s] = s < n ? post(stream[i + s], 24'(stimulus.range(1, 99))) : '0;
+        send(beat_of(slots[0], slots[1], slots[2], slots[3]));
+      end
+    end
+    end_query();
   endtask
 
   task automatic test_queries();
@@ -1329,6 +1384,12 @@ module hacc_tb;
     // falling outside the windows.
     mbist_window_run("slice", 0, 0, 320, 8'h3F);
     mbist_window_run("spill", 255, 1100, 1500, 8'h43);
+
+    // Word 1 is read by the ascending elements in the first 320 cycles of
+    // the slices' run and the first 1,000 of the spill banks' run, and by the
+    // descending ones only after that, so a walk that skips it is caught.
+    mbist_window_run("slice", 1, 0, 320, 8'h3F);
+    mbist_window_run("spill", 1, 0, 1000, 8'h43);
     small_query(6);
 
     // trst_n alone in mid-run stops it, and the slices clear before traffic
@@ -1378,6 +1439,99 @@ module hacc_tb;
     small_query(12);
   endtask
 
+  // scans that pause, and that leave Capture or Exit2 straight for Update
+  task automatic tap_pause_scans();
+    bit out;
+    logic [3:0] captured_ir;
+    logic [31:0] captured;
+    logic [31:0] pattern = tap_random.next();
+    logic [63:0] data;
+    logic [63:0] bypass_in;
+
+    // IDCODE loaded in two halves around Pause-IR
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, IR_IDCODE[0], captured_ir[0]);
+    tap_step(1'b1, IR_IDCODE[1], captured_ir[1]);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, IR_IDCODE[2], captured_ir[2]);
+    tap_step(1'b1, IR_IDCODE[3], captured_ir[3]);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured_ir != 4'b0001)
+      fail($sformatf("instruction register captured %b in a paused scan", captured_ir));
+
+    // IDCODE read in two halves around Pause-DR
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 16; i++)
+      tap_step(i == 15, pattern[i], captured[i]);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 16; i < 32; i++)
+      tap_step(i == 31, pattern[i], captured[i]);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured != IDCODE)
+      fail($sformatf("IDCODE read %h in a paused scan", captured));
+
+    // Capture-DR straight to Exit1-DR, then a pause: the captured IDCODE
+    // must still be whole when shifting starts from Exit2-DR
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 32; i++)
+      tap_step(i == 31, 1'b0, captured[i]);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured != IDCODE)
+      fail($sformatf("IDCODE read %h after Capture-DR went straight to Exit1-DR", captured));
+
+    // MBIST_STATUS shifted in, then Exit2-IR straight to Update-IR
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, IR_MBIST_STATUS[i], out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_dr(8, 64'hFF, data);
+    if (data[7:0] != 8'h00)
+      fail($sformatf("MBIST_STATUS %h at rest after a paused instruction scan", data[7:0]));
+
+    // Capture-IR straight to Exit1-IR, a pause and Update-IR: the captured
+    // 0001 is loaded, which selects the bypass register
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    bypass_in = {32'h0, tap_random.next()};
+    tap_dr(12, bypass_in, data);
+    if (data[11:0] != {bypass_in[10:0], 1'b0})
+      fail($sformatf("shifted %h out for %h after loading the captured instruction", data[11:0], bypass_in[11:0]));
+  endtask
+
   task automatic test_tap();
     logic [3:0] captured;
     logic [63:0] data;
@@ -1386,6 +1540,7 @@ module hacc_tb;
     // after trst_n, IDCODE is selected
     pulse_trst();
     tap_check_idcode("after trst_n");
+    tap_pause_scans();
 
     // the instruction register captures 0001 whatever is loaded
     foreach (codes[c]) begin
@@ -1582,6 +1737,41 @@ module hacc_tb;
     wait_ready(1000, waited);
     read_all_registers();
     small_query(10);
+
+    // Test mode begins while the slices clear after rst_n, and a reset of
+    // the minimum 20 ns follows. Every domain must take it, so the slices
+    // clear again on their phases and post_ready rises.
+    reset_clk_domain(8);
+    repeat (20) @(negedge clk);
+    checking = 1'b0;
+    feat_check = 1'b0;
+    driver_on = 1'b0;
+    ready_percent = 0;
+    test_mode = 1'b1;
+    #100.0;
+    rst_n = 1'b0;
+    model.reset();
+    #20.0;
+    rst_n = 1'b1;
+    waited = 0;
+    while (!post_ready && waited < 400) begin
+      #10.0;
+      waited++;
+    end
+    if (!post_ready)
+      fail("post_ready still low 4 us after a reset in test mode");
+    else
+      $display("post_ready rose %0d ns after a reset in test mode", 10 * waited);
+    test_mode = 1'b0;
+
+    repeat (10) @(negedge clk);
+    driver_on = 1'b1;
+    ready_percent = 100;
+    reset_clk_domain(8);
+    checking = 1'b1;
+    feat_check = 1'b1;
+    wait_ready(1000, waited);
+    small_query(6);
   endtask
 
   // start-up: both resets, then the run named by +test

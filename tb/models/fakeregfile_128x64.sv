@@ -40,11 +40,12 @@ module fakeregfile_128x64 (
   end
 
   always_ff @(posedge wclk) begin
-    if (wen_in && hacc_bench_pkg::watch_on && !hacc_bench_pkg::watch_written
-        && wdata_in[63] && wdata_in[31:0] == hacc_bench_pkg::watch_id) begin
-      hacc_bench_pkg::watch_write_cycle = hacc_bench_pkg::cycle;
-      hacc_bench_pkg::watch_written = 1'b1;
-    end
+    for (int w = 0; w < hacc_bench_pkg::WATCHES; w++)
+      if (wen_in && hacc_bench_pkg::watch_on && !hacc_bench_pkg::watch_written[w]
+          && wdata_in[63] && wdata_in[31:0] == hacc_bench_pkg::watch_id[w]) begin
+        hacc_bench_pkg::watch_write_cycle[w] = hacc_bench_pkg::cycle;
+        hacc_bench_pkg::watch_written[w] = 1'b1;
+      end
   end
 
 endmodule
