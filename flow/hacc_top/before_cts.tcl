@@ -24,3 +24,60 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 utl::info FLW 16 "[llength $::top_fences] fences lifted for the clock tree"
+
+# Registers behind one clock gate
+#
+# Timing-driven placement can pull single registers of a gated group far
+# from the rest: two of the ingress's 224 slot registers sat 110 um east,
+# by the hash logic that reads them. The tree builder then gave that gate a
+# subtree a level deeper and 43 um away from it, whose registers came 90 ps
+# later than the ungated ones and broke the port skew limit. Where at most
+# one register in twenty lies more than 40 um from the median of its gate's
+# registers, such a register goes back to that median; detailed placement
+# legalizes it, and the repair after the tree mends its data paths. Groups
+# with more of them (the hash units', the crossbar's, the configuration
+# rows') span the strip by design and stay as placed.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {40 * $dbu}]
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  if {[llength $registers] < 3} {
+    continue
+  }
+  set xs [lsort -integer [lmap inst $registers {lindex [$inst getLocation] 0}]]
+  set ys [lsort -integer [lmap inst $registers {lindex [$inst getLocation] 1}]]
+  set middle [expr {[llength $registers] / 2}]
+  set median_x [lindex $xs $middle]
+  set median_y [lindex $ys $middle]
+  set far {}
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    if {abs($x - $median_x) + abs($y - $median_y) > $reach} {
+      lappend far $inst
+    }
+  }
+  if {[llength $far] * 20 > [llength $registers]} {
+    continue
+  }
+  foreach inst $far {
+    $inst setLocation $median_x $median_y
+    incr moved
+  }
+}
+utl::info FLW 17 "$moved registers moved back to the other registers of their clock gate"
+if {$moved > 0} {
+  detailed_placement
+}
