@@ -102,7 +102,7 @@ slice-scan-sim: $(NETSIM)/cells.f $(SLICE_SIM_NETLIST) $(NETSIM)/slice_chains.tx
 top-scan-sim: $(NETSIM)/cells.f $(SLICE_SIM_NETLIST) $(TOP_SIM_NETLIST) $(NETSIM)/top_chains.txt
 	@echo "shift of hacc_top, $(TOP_SIM_NETLIST) with $(SLICE_SIM_NETLIST)"
 	@$(call netsim_run,hacc_top_scan_tb,-nospecify $(NETSIM_MODELS) $(SLICE_SIM_NETLIST) $(TOP_SIM_NETLIST) \
-	  tests/scan/scan_chain_pkg.sv tests/scan/hacc_top_scan_tb.sv,\
+	  tests/scan/scan_chain_pkg.sv tests/scan/hacc_top_scan_harness.sv tests/scan/hacc_top_scan_tb.sv,\
 	  +chains=$(NETSIM)/top_chains.txt,$(NETSIM)/top_scan.log,hacc_top shift: all)
 
 # The check must fail on a partition whose chain 3 skips one flop, and on a
@@ -190,12 +190,12 @@ $(SHIFT_IR)/top_chains.txt: FORCE
 shift-activity: $(SHIFT_VCD)
 
 $(SHIFT_VCD): $(NETSIM)/cells.f $(SHIFT_IR)/hacc_slice_final.v $(SHIFT_IR)/hacc_top_final.v \
-  $(SHIFT_IR)/top_chains.txt tests/ir/hacc_top_shift_activity_tb.sv FORCE
+  $(SHIFT_IR)/top_chains.txt tests/scan/hacc_top_scan_harness.sv tests/ir/hacc_top_shift_activity_tb.sv FORCE
 	@echo "shift activity of hacc_top, $(SHIFT_TOP_DB) with $(SHIFT_SLICE_DB)"
 	@rm -f $@
 	@$(call netsim_run,hacc_top_shift_activity_tb,-nospecify $(NETSIM_MODELS) \
 	  $(SHIFT_IR)/hacc_slice_final.v $(SHIFT_IR)/hacc_top_final.v \
-	  tests/scan/scan_chain_pkg.sv tests/ir/hacc_top_shift_activity_tb.sv,\
+	  tests/scan/scan_chain_pkg.sv tests/scan/hacc_top_scan_harness.sv tests/ir/hacc_top_shift_activity_tb.sv,\
 	  +chains=$(SHIFT_IR)/top_chains.txt +vcd=$@ +frames=$(SHIFT_FRAMES),$(SHIFT_IR)/shift_activity.log,all 40 chains shift)
 	@grep 'hacc_top activity:' $(SHIFT_IR)/shift_activity.log
 	@test -s $@ || { echo "no activity written to $@"; exit 1; }
