@@ -1,12 +1,6 @@
 # Threshold mix and hold buffer area of a routed level
 
-proc need_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL setup: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] check_env.tcl]
 
 set level [need_env MIX_LEVEL]
 set def_file [need_env MIX_DEF]

@@ -1,12 +1,6 @@
 # Routed level made ready for the floorplan check, and its signal layers
 
-proc need_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL setup: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] check_env.tcl]
 
 set def_file [need_env FINAL_DEF]
 set top_layer [need_env FINAL_TOP_LAYER]

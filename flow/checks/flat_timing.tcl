@@ -1,20 +1,6 @@
 # Flat timing of hacc_top with its partitions, one mode at one corner
 
-proc need_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL setup: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
-
-proc need_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    puts "FAIL setup: $path is missing or empty"
-    exit 1
-  }
-  return $path
-}
+source [file join [file dirname [info script]] check_env.tcl]
 
 set mode [need_env TIMING_MODE]
 set corner [need_env TIMING_CORNER]

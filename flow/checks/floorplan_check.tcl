@@ -5,13 +5,7 @@
 # orientation, scan chains and routing layers. Every failed item prints a
 # FAIL line and the script exits 1; a missing input is a failure too.
 
-proc need_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL setup: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] check_env.tcl]
 
 set level [need_env CHECK_LEVEL]
 set def_file [need_env CHECK_DEF]

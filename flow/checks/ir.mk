@@ -46,7 +46,7 @@ $(SHIFT_POWER)/instances.tsv: $(SHIFT_VCD) flow/checks/shift_power.tcl
 	@SHIFT_LEFS='$(SHIFT_LEFS)' SHIFT_LIBS='$(SHIFT_LIBS)' SHIFT_SDC=$(SHIFT_SDC) \
 	SHIFT_SLICE_NETLIST=$(SHIFT_IR)/hacc_slice_final.v SHIFT_TOP_NETLIST=$(SHIFT_IR)/hacc_top_final.v \
 	SHIFT_SLICE_SPEF=$(SHIFT_SLICE_SPEF) SHIFT_TOP_SPEF=$(SHIFT_TOP_SPEF) \
-	SHIFT_VCD=$(SHIFT_POWER)/shift.vcd SHIFT_SCOPE=hacc_top_shift_activity_tb/dut \
+	SHIFT_VCD=$(SHIFT_POWER)/shift.vcd SHIFT_SCOPE=hacc_top_shift_activity_tb/harness/dut \
 	SHIFT_MACRO_MW='$(SHIFT_MACRO_MW)' SHIFT_POWER_TABLE=$@.new SHIFT_POWER_SUMMARY=$(SHIFT_POWER)/summary.txt \
 	  $(call layout_script,flow/checks/shift_power.tcl,$(SHIFT_POWER)/power.log)
 	@mv $@.new $@

@@ -1,12 +1,6 @@
 # Separation of the shift phases at the flops, from the flat timing's arrival tables
 
-proc need_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL setup: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] check_env.tcl]
 
 set minimum [need_env PHASE_MIN_PS]
 set expected [need_env PHASE_COUNT]

@@ -6,13 +6,7 @@
 # 'not found' warning in the log, which is how the timer reports a
 # constraint that matches nothing.
 
-proc need_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL setup: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] check_env.tcl]
 
 foreach lef [need_env GATE_LEFS] {
   read_lef $lef

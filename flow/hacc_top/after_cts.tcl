@@ -1,6 +1,7 @@
 # After the clock tree: fences back, then timing repair
 
 source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 set block [ord::get_db_block]
 foreach fence $::top_fences {
@@ -29,14 +30,7 @@ estimate_parasitics -placement
 # setup, then hold at both corners
 repair_timing -setup -verbose
 
-# Hold repair may use the kit's delay cells, which the platform keeps from
-# every other step. Each of the 800 inputs of the through-bus and postings
-# needs 40 to 55 ps, and in buffers alone the repair came to 5,400 cells.
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* \
-  */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
-set_dont_use $delay_cells
+repair_hold_with_delay_cells
 
 adopt_fenced_cells [$block getInsts]
 detailed_placement

@@ -1,6 +1,7 @@
 # After global routing: hold repair on its parasitics, with the delay cells
 
 source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 # The flow's own repair in this step bars the kit's delay cells, and here
 # it buffered about 950 paths for 30 ends that missed hold by up to 17 ps,
@@ -10,11 +11,7 @@ source [file join [file dirname [info script]] fences.tcl]
 set block [ord::get_db_block]
 estimate_parasitics -global_routing
 
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* \
-  */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
-set_dont_use $delay_cells
+repair_hold_with_delay_cells
 adopt_fenced_cells [$block getInsts]
 
 # new cells legalized, and their nets routed

@@ -66,7 +66,7 @@ top-synth: $(TOP_BUILD)/synth.v
 
 # layout through placement
 TOP_LATER_HOOKS = $(addprefix $(TOP_FLOW)/,place_groute.tcl before_cts.tcl after_cts.tcl \
-  after_global_route.tcl groute_report.tcl)
+  after_global_route.tcl hold_repair.tcl groute_report.tcl)
 TOP_FLOW_HOOKS = $(filter-out $(TOP_LATER_HOOKS),$(wildcard $(TOP_FLOW)/*.tcl)) \
   $(TOP_FLOW)/config.mk $(TOP_FLOW)/pin_order.cfg
 TOP_PLACE_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_FLOW_HOOKS)
@@ -121,6 +121,7 @@ top-place-groute: $(TOP_BUILD)/place_groute.odb
 
 # clock tree
 $(TOP_BUILD)/stamps/cts.sum: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/before_cts.tcl $(TOP_FLOW)/after_cts.tcl \
+  $(TOP_FLOW)/hold_repair.tcl \
   $(TOP_FLOW)/config.mk top-always
 	$(call top_stamp,)
 

@@ -10,53 +10,28 @@ module hacc_top_scan_tb;
   localparam real SCAN_PERIOD = 2.0;
   localparam int  EXTRA_SHIFTS = 64;
 
-  logic              clk = 1'b0;
-  logic              rst_n = 1'b1;
-  logic              scan_clk = 1'b0;
-  logic              test_mode = 1'b0;
-  logic              scan_en = 1'b1;
-  logic [CHAINS-1:0] scan_in = '0;
-  wire  [CHAINS-1:0] scan_out;
+  logic               rst_n = 1'b1;
+  logic               scan_clk = 1'b0;
+  logic               test_mode = 1'b0;
+  logic               scan_en = 1'b1;
+  logic [CHAINS-1:0]  scan_in = '0;
+  wire  [CHAINS-1:0]  scan_out;
+  wire  [DOMAINS-1:0] domain_clk;
 
-  wire         post_ready;
-  wire         cand_valid;
-  wire [255:0] cand_data;
-  wire [543:0] feat_out;
-  wire         tdo;
-
-  hacc_top dut (
-    .clk(clk),
+  hacc_top_scan_harness #(
+    .CHAINS(CHAINS),
+    .DOMAINS(DOMAINS)
+  ) harness (
     .rst_n(rst_n),
-    .post_valid(1'b0),
-    .post_ready(post_ready),
-    .post_data(256'h0),
-    .cand_valid(cand_valid),
-    .cand_ready(1'b0),
-    .cand_data(cand_data),
-    .feat_in(544'h0),
-    .feat_out(feat_out),
     .scan_clk(scan_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out),
-    .tck(1'b0),
-    .tms(1'b1),
-    .tdi(1'b0),
-    .tdo(tdo),
-    .trst_n(1'b0)
+    .domain_clk(domain_clk)
   );
 
   always #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
-
-  // domain clocks at the clock selects: the top's own, then slices 0 to 3
-  wire [DOMAINS-1:0] domain_clk = {
-    dut.\u_test/u_clk_mux_slice3/u_mux .Y,
-    dut.\u_test/u_clk_mux_slice2/u_mux .Y,
-    dut.\u_test/u_clk_mux_slice1/u_mux .Y,
-    dut.\u_test/u_clk_mux_slice0/u_mux .Y,
-    dut.\u_test/u_clk_mux_top/u_mux .Y
-  };
 
   // phase order
   // Once the ring runs, domain d must rise exactly one scan_clk period after
