@@ -10,9 +10,10 @@ second review of the revised plan. Each fix is now part of the specification.
 The last column says whether the covering test or run has passed. The
 testbench runs are named by their plusargs (``test=spill`` and so on), with
 the case inside the run in quotes where one is named. The bench results are
-from the sign-off bench check on the RTL of commit 27ce61d. The scan
-simulation ran on the placed netlists, and sign-off's crossings and IR
-checks on the routed levels (commits 227dfd7 and efa627f).
+from the sign-off bench check on the frozen RTL (commit 234df1f) with the
+bench of commit 665639d. The scan
+simulation ran on the final netlists, and sign-off's crossings and IR
+checks on the routed levels of commit a8e1e45.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +98,7 @@ checks on the routed levels (commits 227dfd7 and efa627f).
      - scan shift simulation on the final netlists with ``rst_n`` pulsed
        between patterns, the phase generator's one-hot assertion, and
        ``test=test_mode``
-     - passed on the placed netlists and in the bench, final netlists not
-       yet
+     - passed on the final netlists (``make signoff``) and in the bench
    * - R7
      - Slices 0 and 1 reach the probe limit in the same cycle. The
        single-port spill bank takes one write, ``spill_*`` had no ready, and
@@ -148,8 +148,11 @@ checks on the routed levels (commits 227dfd7 and efa627f).
        its pad.
      - sign-off IR at both levels with the bump sources, and the project's
        IR script for the shift workload
-     - partition passed (0.24%); top failed (7.00% VDD, 9.94% VSS);
-       the shift-workload script not yet written
+     - passed: partition 0.13%, top 1.92% VDD and 1.97% VSS at the
+       sustained workload (after the register files' clock gates and the
+       top's grid and bump changes; the first top run read 7.00% and
+       9.94%); the shift workload (60.6 mW against 127.5 mW) passes the
+       project's IR script
    * - S1
      - A posting of ID X reaches the probe limit while the spill output is
        still full, and the compare stage holds it. Later postings of X wait

@@ -169,3 +169,63 @@ probe.
      - 0
      - 0
      - 4,773
+   * - :doc:`slice_route`, register files behind clock gates, sign-off
+     - a8e1e45
+     - hacc_slice
+     - routed, sign-off
+     - 0 (+66 worst)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 772
+   * - :doc:`top_signoff`, grid and bumps for the partitions, sign-off
+     - a8e1e45
+     - hacc_top
+     - routed, sign-off
+     - 0 (+61 worst, func SS)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 4,822
+   * - :doc:`final_checks`
+     - a8e1e45
+     - both
+     - checks of the routed levels
+     - 0 (+52 flat, func SS)
+     - 0
+     - +5.5 flat (FF)
+     - 
+     - 
+     - 
+   * - :doc:`shift_ir`
+     - a8e1e45
+     - both
+     - IR at the shift workload
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`bench`, tests for surviving mutants
+     - 665639d
+     - both
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`rtl_freeze`
+     - 234df1f
+     - both
+     - RTL freeze
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -173,3 +173,41 @@ among the open items. Bank timing rests on
 the typical-only view with its 10% derate, so the paths through the banks
 are estimates. DRC ran on 36 of the 75 windows of the die, and flat timing
 inside the top has not been tried.
+
+Register files behind clock gates
+---------------------------------
+
+The top's first sign-off run showed each partition charged with 49 mW, 35
+of it the register files' Liberty energy on clock edges that neither read
+nor wrote. Each port of a bank now has a clock gate of its own in the RAM
+wrapper (commit 234df1f). The bank branch of the tree drives the sixteen
+gates directly, sized ICGx5 and placed beside the banks' pins; a first
+layout with a bank buffer ahead of each pair of ICGx3 gates clocked the
+banks 68 ps after their flops and lost 46 ps of setup on the path from a
+bank's read data to the probe's score register.
+
+The partition's full sign-off run with ``--record`` (layout of commit
+a8e1e45) gives SIGNOFF PASS, every check passing (signoff_hacc_slice.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the gates
+     - With the gates
+   * - setup / hold, worst mode and corner
+     - +65 / +11.5 ps
+     - +66 / +8.9 ps
+   * - power at the workload, of it in the register files
+     - 49.0 mW, 47.7 mW
+     - 26.2 mW, 25.0 mW
+   * - static drop (limit 0.3%)
+     - 0.24%
+     - 0.13%
+   * - cell area
+     - 774 um2
+     - 772 um2
+
+In the test modes the gates are held shut, so the register files' clock
+pins are unclocked there; sign-off's constrained check passes, and the
+project's flat timing lists those pins and allows no other.

@@ -15,55 +15,67 @@ five staggered shift phases).
 
 ![Placed top level](runs/hacc_top_placed.png)
 
-The design is not signed off. The partition `hacc_slice` is routed to GDS
-and its full sign-off run gives SIGNOFF PASS (runs/signoff_hacc_slice.txt).
-The top is routed to GDS and its first full sign-off run passes 29 checks
-and fails two: static IR drop at the partitions, and the record row that
-waits for it (runs/signoff_hacc_top.txt, runs/top_signoff.rst).
+Both levels are routed to GDS and signed off: the sign-off command gives
+SIGNOFF PASS on the partition and passes every check of the top, whose
+pending list is empty (runs/signoff_hacc_slice.txt,
+runs/signoff_hacc_top.txt). The project's own checks on the final layouts
+pass too. The RTL is frozen at commit 234df1f (runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Figures come from the runs named in [runs/index.rst](runs/index.rst), on the
-commits given there: the partition's sign-off at commit 227dfd7, the top's
-at commit efa627f, the bench at commit 27ce61d.
+Figures come from the sign-off runs with `--record` of the layouts built
+from commit a8e1e45 (runs/signoff.csv; later commits build the same
+layouts), and from the project's checks on those layouts; runs/index.rst
+names each run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +65 ps, hold +11.5 ps; top: setup +20 ps, hold +5 ps (worst mode and corner, sign-off) | met at both levels |
+| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +66 ps, hold +8.9 ps; top: setup +61 ps, hold +5.5 ps (worst mode and corner, sign-off); flat across both levels: setup +52 ps, hold +5.5 ps | met |
 | Sustained rate at half occupancy | at least 3.0 postings a cycle | 3.269 (bench run test=workload) | met |
-| First-probe latency | at most 10 cycles | 8 cycles (bench assertion) | met in the bench |
-| Cells | about 21,000 a partition, 16,000 of the top's own | 5,807 a partition and 33,352 at the top, routed (4,260 and 18,069 after synthesis) | under the estimate; see the first synthesis record |
+| First-probe latency | at most 10 cycles | 8 cycles in each slice (bench assertion) | met in the bench |
+| Cells | about 21,000 a partition, 16,000 of the top's own | 5,811 logic cells a partition and 34,313 of the top's own, routed (4,332 and 18,113 after synthesis) | under the estimate; see the first synthesis record |
 | Macros | 34 | 34 (32 register files, 2 spill RAMs) | met |
-| Outline | near 2.5:1, long side east-west | 521.10 x 208.44 um, 2.50:1 | met |
+| Outline | near 2.5:1, long side east-west | 521.172 x 208.44 um (0.1086 mm2), 2.50:1; partition 44.28 x 142.02 um | met |
 | Partition utilization | 52% | 51.8% routed | met |
-| Channels between partitions | at most 12 um | 11.99 um | met |
-| Pin edges | fabric north, through-bus west/east, test south | as specified, checked by the floorplan check | met |
-| Layers | partition M1 to M5, top M1 to M7, M8 and M9 power | as configured, checked by the floorplan check | met at placement |
-| SLVT share | at most 35% of cells | partition 1.6% routed, top 0% placed | met; no script yet on the final netlists |
-| Hold buffers | under 8% of cell area | partition 3.0% routed, top 6.4% after the clock tree | no script yet on the final netlists |
-| Static IR drop | 0.3% partition, 2.1% top, at the workload | partition 0.24%; top 7.00% VDD, 9.94% VSS (sign-off) | partition met; top missed, see runs/top_signoff.rst |
-| Shift phases apart at the flops | at least 1.5 ns | not measured (no clock tree yet) | open |
-| Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain | all 40 flushed in the shift simulation on the placed netlists |
+| Channels between partitions | at most 12 um | 11.98 um | met |
+| Pin edges | fabric north, through-bus west/east, test south | as specified (floorplan check, routed) | met |
+| Layers | partition M1 to M5, top M1 to M7, M8 and M9 power | no signal above M5 or M7 (routed) | met |
+| SLVT share | at most 35% of cells | partition 2.43%, top 0%, whole 0.98% | met |
+| Hold buffers | under 8% of cell area | partition 3.30%, top 7.85%, whole 6.03% | met; the top's margin is thin |
+| Static IR drop at the workload | 0.3% partition, 2.1% top | partition 0.13%; top 1.92% VDD, 1.97% VSS | met |
+| Static IR at 1.25 times the heavier workload, both levels | 3% a rail | sustained workload is heavier (127.5 mW against 60.6 mW in shift): (1.97% + 0.13%) x 1.25 = 2.6% by sign-off's figures | met |
+| Shift phases apart at the flops | at least 1.5 ns | 1.51 ns at SS (phase 0 to 1), 1.73 ns at FF | met, 12 ps to spare |
+| Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain; all 40 flushed on the final netlists | met |
+| Power at the workload | (not a limit) | 127.5 mW, 26.2 mW a partition | |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 at both levels | met |
 
 ## What is open
 
-- Static IR drop at the top, 7.00% on VDD and 9.94% on VSS against 2.1%,
-  at the partitions, whose register files draw most of the power
-  (runs/top_signoff.rst gives the cause and the next steps), and the record
-  row of the top that waits for it. Both stand in signoff/pending.
-- The hand-off views of both levels, and `make signoff`.
+- Five mutants at each level survive. None changes anything that the
+  specification fixes (drain order and timing, the spill arbiter's
+  fairness, a TAP capture one state early, bank reads in test mode, a line
+  that never holds one ID twice); runs/bench.rst gives each reason.
+- Hold buffers at the top come to 7.85% of its cell area against 8%, and the
+  first shift phase gap at SS to 1.512 ns against 1.5 ns: both are met with
+  little margin.
+- The register files and spill RAMs have typical Liberty views only, so
+  paths through them, power and IR drop rest on those views with a 10%
+  derate and the specification's 1.5 mW and 0.8 mW a macro: estimates. The
+  bump pad is taken as 16 um wide until a package drawing gives it.
+- The project's IR script reads its drop with the router's own analysis,
+  which spreads a partition's current along its supply straps, and reads
+  about half of sign-off's drop at the partitions; it reports its figures
+  beside sign-off's and never stands in for sign-off's check.
+- The top's flow constraints leave scan_en free at 1.25 ns, where its path
+  into the partitions misses by about 300 ps; no sign-off mode times that
+  path at that period, and the test modes meet it.
+- The equivalence checks compare with scan_en, test_mode and scan_in at 0.
+- Both resets must be asserted at power-up, and rst_n must follow the fall
+  of test_mode, since a reset in test mode leaves the tables as they were
+  (doc/interface.rst, Resets).
 - The north strip grew from the plan's 18 um to 54 um to route, and the die
-  from about 425 x 170 um to 521.1 x 208.44 um.
-- Flat timing across the hierarchy, and the scripts for IR at the shift
-  workload, the threshold mix, hold-buffer area and phase separation. The
-  scan shift and four-state reset simulations run on the placed netlists and
-  must be repeated on the final ones.
-- Coverage, and RTL freeze.
-- Six surviving mutants want better tests (listed in runs/bench.rst), although
-  the bars of 26 of 30 and 14 of 20 are met.
-- Both resets must be asserted at power-up (doc/interface.rst, Resets): the
-  reset simulation showed that the TAP's unknown start bit reaches the MBIST
-  sequencer otherwise.
+  from about 425 x 170 um to 521.172 x 208.44 um.
 
 ## Layout of the repository
 
@@ -83,18 +95,27 @@ at commit efa627f, the bench at commit 27ce61d.
 
 The tools come from the machine's image: the synthesis, layout, simulation
 and equivalence tools named in `tools/README.rst`, OpenROAD and
-OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, and the sign-off command
-`signoff`, which is the project's sign-off and is needed to run it.
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA, Verilator, KLayout, and the
+sign-off command `signoff`, which is the project's sign-off and is needed
+to run it.
 
     make help          the targets
-    make slice-place   partition through placement
-    make top-place     top through placement (builds the partition first)
+    make signoff       both levels from the committed files to GDS and views,
+                       the sign-off command on both, and the project's checks
+    make handoff       GDS, LEF, Liberty, SPEF, netlists and SDC of both levels
     .ci/run            the checks of every landing
 
-`.ci/run` is the test command. It runs the bench and the mutants through
-`signoff run --only lock,design,bench,mutants`, places the partition with
-the placement gate and the floorplan check, proves the placed partition
-equal to its RTL, places the top, runs early sign-off on both placed
-levels, the scan shift simulation of both levels and the four-state reset
-simulation, and runs the project's checks on damaged inputs, which must
-fail. It ends with a line `N passed, N failed`.
+`make signoff` ends with a summary and the line `make signoff: PASS` only
+when the sign-off command gives SIGNOFF PASS on both levels and every
+project check passes: the hand-off check, flat timing in every mode at SS
+and FF with the threshold mix, hold-buffer area, shift phase separation and
+the routed floorplan, IR drop at the shift workload, and the scan shift and
+four-state reset simulations of the final netlists.
+
+`.ci/run` is the test command. It runs the bench, coverage and the mutants
+through `signoff run --only`, places the partition with the placement gate
+and the floorplan check, proves the placed partition equal to its RTL,
+places the top, runs early sign-off on both placed levels, the scan shift
+simulation of both levels and the four-state reset simulation, and runs the
+project's checks on damaged inputs, which must fail. It ends with a line
+`N passed, N failed`.
