@@ -175,5 +175,11 @@ asserted, or is never asserted at all, the netlist's MBIST sequencer picks
 up the TAP's unknown start bit and post_ready stays unknown. The TAP must
 therefore be reset at power-up, which the integration notes must say.
 
-Not yet run: gate-level runs of the bench on the final netlists and
-timing-aware simulation of any kind.
+The scan shift and reset simulations were repeated on the final netlists
+of both levels by ``make signoff`` (layouts of commit a8e1e45), with the
+same results. Sign-off's gatesim check ran all twelve bench runs, MBIST on
+every macro and the TAP among them, on the synthesized and the final
+netlists of both levels, each from three random starts and from all ones,
+and every run passed (24 of 24 items at each level).
+
+Not yet run: timing-aware simulation of any kind.

@@ -30,10 +30,10 @@ names each run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +66 ps, hold +8.9 ps; top: setup +61 ps, hold +5.5 ps (worst mode and corner, sign-off); flat across both levels: setup +52 ps, hold +5.5 ps | met |
+| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +66 ps, hold +8.9 ps; top: setup +61 ps, hold +5.5 ps (worst mode and corner, sign-off); flat across both levels: setup +52 ps, hold +6.3 ps | met |
 | Sustained rate at half occupancy | at least 3.0 postings a cycle | 3.269 (bench run test=workload) | met |
 | First-probe latency | at most 10 cycles | 8 cycles in each slice (bench assertion) | met in the bench |
-| Cells | about 21,000 a partition, 16,000 of the top's own | 5,811 logic cells a partition and 34,313 of the top's own, routed (4,332 and 18,113 after synthesis) | under the estimate; see the first synthesis record |
+| Cells | about 21,000 a partition, 16,000 of the top's own | 5,811 logic cells a partition and 34,459 of the top's own, routed (4,332 and 18,113 after synthesis) | under the estimate; see the first synthesis record |
 | Macros | 34 | 34 (32 register files, 2 spill RAMs) | met |
 | Outline | near 2.5:1, long side east-west | 521.172 x 208.44 um (0.1086 mm2), 2.50:1; partition 44.28 x 142.02 um | met |
 | Partition utilization | 52% | 51.8% routed | met |
@@ -41,10 +41,10 @@ names each run.
 | Pin edges | fabric north, through-bus west/east, test south | as specified (floorplan check, routed) | met |
 | Layers | partition M1 to M5, top M1 to M7, M8 and M9 power | no signal above M5 or M7 (routed) | met |
 | SLVT share | at most 35% of cells | partition 2.43%, top 0%, whole 0.98% | met |
-| Hold buffers | under 8% of cell area | partition 3.30%, top 7.85%, whole 6.03% | met; the top's margin is thin |
+| Hold buffers | under 8% of cell area | partition 3.30%, top 7.85%, whole 6.07% | met; the top's margin is thin |
 | Static IR drop at the workload | 0.3% partition, 2.1% top | partition 0.13%; top 1.92% VDD, 1.97% VSS | met |
 | Static IR at 1.25 times the heavier workload, both levels | 3% a rail | sustained workload is heavier (127.5 mW against 60.6 mW in shift): (1.97% + 0.13%) x 1.25 = 2.6% by sign-off's figures | met |
-| Shift phases apart at the flops | at least 1.5 ns | 1.51 ns at SS (phase 0 to 1), 1.73 ns at FF | met, 12 ps to spare |
+| Shift phases apart at the flops | at least 1.5 ns | 1.53 ns at SS (phase 0 to 1), 1.73 ns at FF | met |
 | Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain; all 40 flushed on the final netlists | met |
 | Power at the workload | (not a limit) | 127.5 mW, 26.2 mW a partition | |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | met |
@@ -57,7 +57,7 @@ names each run.
   fairness, a TAP capture one state early, bank reads in test mode, a line
   that never holds one ID twice); runs/bench.rst gives each reason.
 - Hold buffers at the top come to 7.85% of its cell area against 8%, and the
-  first shift phase gap at SS to 1.512 ns against 1.5 ns: both are met with
+  first shift phase gap at SS to 1.53 ns against 1.5 ns: both are met with
   little margin.
 - The register files and spill RAMs have typical Liberty views only, so
   paths through them, power and IR drop rest on those views with a 10%
