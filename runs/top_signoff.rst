@@ -6,8 +6,9 @@ passed 29 checks and failed the static IR drop at the partitions, 7.00% on
 VDD and 9.94% on VSS against 2.1%. The run that closed it is the layout
 built from commit a8e1e45, whose sign-off run with ``--record`` passes every
 check; its only failure was the record check's own pending row, which was
-then removed (excerpt in signoff_hacc_top.txt). The layout of the later
-commits is the same byte for byte.
+then removed. ``make signoff`` at commit 4a15186 rebuilt the same layout
+and gave SIGNOFF PASS on both levels and on every project check (excerpt in
+signoff_hacc_top.txt).
 
 .. list-table::
    :header-rows: 1

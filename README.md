@@ -15,18 +15,21 @@ five staggered shift phases).
 
 ![Placed top level](runs/hacc_top_placed.png)
 
-Both levels are routed to GDS and signed off: the sign-off command gives
-SIGNOFF PASS on the partition and passes every check of the top, whose
-pending list is empty (runs/signoff_hacc_slice.txt,
-runs/signoff_hacc_top.txt). The project's own checks on the final layouts
-pass too. The RTL is frozen at commit 234df1f (runs/rtl_freeze.rst).
+Both levels are routed to GDS and signed off. `make signoff` at commit
+4a15186 rebuilt both levels from the committed files and ended with `make
+signoff: PASS`: the sign-off command gives SIGNOFF PASS on the partition
+and on the top, with an empty pending list, and every project check on the
+final layouts passes (runs/signoff_hacc_slice.txt,
+runs/signoff_hacc_top.txt). The RTL is frozen at commit 234df1f
+(runs/rtl_freeze.rst).
 
 ## Targets and results
 
 Figures come from the sign-off runs with `--record` of the layouts built
-from commit a8e1e45 (runs/signoff.csv; later commits build the same
-layouts), and from the project's checks on those layouts; runs/index.rst
-names each run.
+from commit a8e1e45 (runs/signoff.csv) and from the project's checks on
+those layouts; `make signoff` at commit 4a15186 built the same layouts and
+repeated every figure within the record check's 2%. runs/index.rst names
+each run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
