@@ -533,6 +533,13 @@ module hacc_tb;
     out = tdo;
   endtask
 
+  // TMS moves with TDI low, one character a TCK cycle
+  task automatic tap_moves(string modes);
+    bit out;
+    foreach (modes[i])
+      tap_step(modes[i] == "1", 1'b0, out);
+  endtask
+
   task automatic tap_idle(int steps);
     bit out;
     repeat (steps) tap_step(1'b0, 1'b0, out);
@@ -548,10 +555,7 @@ module hacc_tb;
   // each scan starts and ends in Run-Test/Idle
   task automatic tap_ir(logic [3:0] code, output logic [3:0] captured);
     bit out;
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_moves("1100");
     for (int i = 0; i < 4; i++) begin
       tap_step(i == 3, code[i], out);
       captured[i] = out;
@@ -564,9 +568,7 @@ module hacc_tb;
   task automatic tap_dr(int length, logic [63:0] data, output logic [63:0] captured, input bit stop_in_update = 1'b0);
     bit out;
     captured = '0;
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_moves("100");
     for (int i = 0; i < length; i++) begin
       tap_step(i == length - 1, data[i], out);
       captured[i] = out;
@@ -626,9 +628,7 @@ module hacc_tb;
     tap_select(IR_MBIST_STATUS);
     seen_tck = 0;
     for (int poll = 0; poll < 2000 && !done && !tap_abort; poll++) begin
-      tap_step(1'b1, 1'b0, out);
-      tap_step(1'b0, 1'b0, out);
-      tap_step(1'b0, 1'b0, out);
+      tap_moves("100");
       seen_tck = tck_cycles;
       snapshots.push_back(ready_high_cycles);
       tap_step(1'b1, 1'b0, done);
@@ -1449,16 +1449,10 @@ module hacc_tb;
     logic [63:0] bypass_in;
 
     // IDCODE loaded in two halves around Pause-IR
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_moves("1100");
     tap_step(1'b0, IR_IDCODE[0], captured_ir[0]);
     tap_step(1'b1, IR_IDCODE[1], captured_ir[1]);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_moves("0010");
     tap_step(1'b0, IR_IDCODE[2], captured_ir[2]);
     tap_step(1'b1, IR_IDCODE[3], captured_ir[3]);
     tap_step(1'b1, 1'b0, out);
@@ -1467,33 +1461,19 @@ module hacc_tb;
       fail($sformatf("instruction register captured %b in a paused scan", captured_ir));
 
     // IDCODE read in two halves around Pause-DR
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_moves("100");
     for (int i = 0; i < 16; i++)
       tap_step(i == 15, pattern[i], captured[i]);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_moves("00010");
     for (int i = 16; i < 32; i++)
       tap_step(i == 31, pattern[i], captured[i]);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_moves("0110");
     if (captured != IDCODE)
       fail($sformatf("IDCODE read %h in a paused scan", captured));
 
     // Capture-DR straight to Exit1-DR, then a pause: the captured IDCODE
     // must still be whole when shifting starts from Exit2-DR
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_moves("101010");
     for (int i = 0; i < 32; i++)
       tap_step(i == 31, 1'b0, captured[i]);
     tap_step(1'b1, 1'b0, out);
@@ -1502,30 +1482,17 @@ module hacc_tb;
       fail($sformatf("IDCODE read %h after Capture-DR went straight to Exit1-DR", captured));
 
     // MBIST_STATUS shifted in, then Exit2-IR straight to Update-IR
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_moves("1100");
     for (int i = 0; i < 4; i++)
       tap_step(i == 3, IR_MBIST_STATUS[i], out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_moves("0110");
     tap_dr(8, 64'hFF, data);
     if (data[7:0] != 8'h00)
       fail($sformatf("MBIST_STATUS %h at rest after a paused instruction scan", data[7:0]));
 
     // Capture-IR straight to Exit1-IR, a pause and Update-IR: the captured
     // 0001 is loaded, which selects the bypass register
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_moves("11010110");
     bypass_in = {32'h0, tap_random.next()};
     tap_dr(12, bypass_in, data);
     if (data[11:0] != {bypass_in[10:0], 1'b0})
