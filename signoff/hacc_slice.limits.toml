@@ -33,3 +33,9 @@ uncertainty_ns = [0.010, 0.040]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.040]
+
+# Outline set at RTL freeze: cells, repair and the eight banks at 52%
+# utilization, with the core margins, come to about 6,300 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 6500

@@ -70,3 +70,12 @@ output_ns = [0.0, 0.60]
 [[goal]]
 figure = "bench_sustained_rate"
 min = 3.0
+
+# Outline set at RTL freeze. Four partitions at 52% utilization (about
+# 6,300 um2 each, two halves of two bank columns of two) in one row with
+# channels of at most 12 um, a north strip sized by its east-west wires,
+# the test strip and the through-bus stage columns, in a rectangle near
+# 2.5:1, come to about 60,000 um2 (387 x 155 um).
+[[goal]]
+figure = "die_area_um2"
+max = 65000
