@@ -31,6 +31,22 @@ if {$bypass_from ne ""} {
   puts "damaged: SI of [$after getName] moved to [$feed getName], bypassing [$before getName]"
 }
 
+# The D of one flop is moved to the net at the D of another. The chains
+# still shift, and only a capture can see it.
+set rewire_from [expr {[info exists ::env(NETSIM_REWIRE_FROM)] ? $::env(NETSIM_REWIRE_FROM) : ""}]
+if {$rewire_from ne ""} {
+  set source [find_flop $block $rewire_from]
+  set target [find_flop $block $::env(NETSIM_REWIRE_TO)]
+  set feed [[$source findITerm D] getNet]
+  set data_pin [$target findITerm D]
+  if {$feed eq "NULL" || [$data_pin getNet] eq "NULL" || [$data_pin getNet] eq $feed} {
+    error "rewire: D of [$source getName] or [$target getName] is not connected, or both share a net"
+  }
+  $data_pin disconnect
+  $data_pin connect $feed
+  puts "damaged: D of [$target getName] moved to [$feed getName], the D of [$source getName]"
+}
+
 # taps, fill and decaps have supply pins alone and no function
 source [file join [file dirname [info script]] physical_cells.tcl]
 
