@@ -29,10 +29,18 @@ help:
 	@echo "make slice-floorplan-check, top-floorplan-check, slice-place-gate"
 	@echo "                    the project's checks of the placed levels"
 	@echo "make ci-checks-negative    the same checks on damaged inputs, which must fail"
+	@echo "make slice-scan-sim, top-scan-sim, reset-sim"
+	@echo "                    scan shift and four-state reset of the netlists"
+	@echo "make slice-capture-sim, top-capture-sim"
+	@echo "                    one capture cycle of the netlists against the RTL"
+	@echo "make slice-mbist-sim, top-tap-sim"
+	@echo "                    MBIST of every macro, with stuck bits, and IDCODE and BYPASS"
 	@echo "make run-pictures   pictures of the placed levels for runs/"
 	@echo "make handoff        GDS, LEF, Liberty, SPEF, netlists and SDC of both levels"
 	@echo "make final-checks   flat timing, threshold mix, hold buffers, shift phases and"
 	@echo "                    floorplan of the routed levels"
+	@echo "make buffer-causes  buffers and inverters of the routed levels by cause"
+	@echo "make hold-classes   endpoints of the hold buffers by class, and the worst 20"
 	@echo "make shift-ir       IR drop of both levels at 1.25 times the shift workload"
 	@echo "make signoff        everything from the committed files, the sign-off command"
 	@echo "                    on both levels and the project's own checks"
@@ -297,6 +305,7 @@ run-pictures: $(SLICE)/placed.odb $(BUILD)/hacc_top/placed.odb
 include flow/handoff.mk
 include flow/checks/ir.mk
 include flow/checks/final_checks.mk
+include flow/checks/buffers.mk
 
 # Sign-off of both levels from the committed files. Every level is built to
 # GDS and hand-off views, the sign-off command judges the partition and then
@@ -325,6 +334,8 @@ signoff:
 	@$(call signoff_step,IR at the shift workload,$(MAKE) shift-ir)
 	@$(call signoff_step,scan shift of the final netlists,$(MAKE) slice-scan-sim top-scan-sim $(FINAL_NETSIM))
 	@$(call signoff_step,four-state reset of the final netlists,$(MAKE) reset-sim $(FINAL_NETSIM))
+	@$(call signoff_step,capture of the final netlists,$(MAKE) slice-capture-sim top-capture-sim $(FINAL_NETSIM))
+	@$(call signoff_step,MBIST and TAP of the final netlists,$(MAKE) slice-mbist-sim top-tap-sim $(FINAL_NETSIM))
 	@cat $(SIGNOFF_SUMMARY)
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "make signoff: FAIL"; exit 1; fi
 	@echo "make signoff: PASS"

@@ -229,3 +229,13 @@ probe.
      - 
      - 
      - 
+   * - :doc:`test_logic`, capture, MBIST and TAP
+     - layouts of 0e40cb0
+     - both
+     - final netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -14,7 +14,7 @@ Method
 
 The final netlists of the top and its four partitions shift random data
 through all 40 chains with the five phases running (testbench
-``tests/ir/hacc_top_shift_activity_tb.sv``). Once every chain is full, 20
+``tests/cases/ir/hacc_top_shift_activity_tb.sv``). Once every chain is full, 20
 frames of five scan_clk periods (200 ns, 20 periods of each phase) are
 dumped as VCD, and the run fails unless every chain then unloads what it
 was sent and every phase rose once a frame. rst_n stays high, as in the

@@ -20,6 +20,37 @@ package hacc_bench_pkg;
   longint unsigned watch_write_cycle[WATCHES] = '{default: 0};
   bit              watch_written[WATCHES] = '{default: 1'b1};
 
+  // a netlist instance path as the RTL names it, with '.' for '/' and no
+  // escapes
+  function automatic string plain_path(string path);
+    string plain = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "/")
+        plain = {plain, "."};
+      else if (path[i] != "\\" && path[i] != " ")
+        plain = {plain, path.substr(i, i)};
+    end
+    return plain;
+  endfunction
+
+  // models that took a fault from the command line
+  int named_faults = 0;
+
+  // A fault named on the command line, for runs without this bench: a
+  // model whose plain path contains PLACE, the value of its own plusarg,
+  // reads bit +fault_bit of word +fault_word as +fault_value.
+  function automatic bit named_fault(string place, string where, output int unsigned word,
+                                   output int unsigned bit_number, output bit value);
+    if (!path_has(plain_path(where), place))
+      return 1'b0;
+    named_faults++;
+    if (!$value$plusargs("fault_word=%d", word) || !$value$plusargs("fault_bit=%d", bit_number)
+        || !$value$plusargs("fault_value=%d", value))
+      $fatal(1, "%s: a fault needs +fault_word, +fault_bit and +fault_value", where);
+    $display("%s: bit %0d of word %0d reads %0d", plain_path(where), bit_number, word, value);
+    return 1'b1;
+  endfunction
+
   function automatic bit path_has(string path, string part);
     if (part.len() == 0 || part.len() > path.len())
       return 1'b0;

@@ -16,12 +16,25 @@ module fakeregfile_128x64 (
   logic [63:0] mem [128];
   string where;
 
-  initial where = $sformatf("%m");
+  bit          stuck;
+  int unsigned stuck_word;
+  int unsigned stuck_bit;
+  bit          stuck_value;
+
+  // stuck bit from +regfile_fault=PLACE
+  initial begin
+    string place;
+    where = $sformatf("%m");
+    stuck = $value$plusargs("regfile_fault=%s", place)
+            && hacc_bench_pkg::named_fault(place, where, stuck_word, stuck_bit, stuck_value);
+  end
 
   function automatic logic [63:0] with_fault(logic [63:0] word, logic [6:0] addr);
     if (hacc_bench_pkg::fault_on && addr == 7'(hacc_bench_pkg::fault_addr)
         && hacc_bench_pkg::path_has(where, hacc_bench_pkg::fault_where))
       word[hacc_bench_pkg::fault_bit] = hacc_bench_pkg::fault_value;
+    if (stuck && addr == 7'(stuck_word))
+      word[stuck_bit] = stuck_value;
     return word;
   endfunction
 

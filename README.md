@@ -49,6 +49,7 @@ each run.
 | Static IR at 1.25 times the heavier workload, both levels | 3% a rail | sustained workload is heavier (127.5 mW against 60.6 mW in shift): (1.97% + 0.13%) x 1.25 = 2.6% by sign-off's figures | met |
 | Shift phases apart at the flops | at least 1.5 ns | 1.53 ns at SS (phase 0 to 1), 1.73 ns at FF | met |
 | Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain; all 40 flushed on the final netlists | met |
+| MBIST and TAP on the final netlist | every macro, IEEE 1149.1 | a stuck bit in each of the 34 macros reported through the TAP, IDCODE and BYPASS pass; one capture cycle of every flop matches the RTL (runs/test_logic.rst, layouts of 0e40cb0) | met |
 | Power at the workload | (not a limit) | 127.5 mW, 26.2 mW a partition | |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 at both levels | met |
@@ -87,6 +88,7 @@ each run.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | the reference model |
 | `tb/` | the testbench, its hook package and the macro models |
+| `tests/cases/` | benches of the netlist simulations (scan shift, reset, capture, MBIST and TAP, shift activity) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, placement and scan scripts of each level, and the project's checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
@@ -112,13 +114,13 @@ to run it.
 when the sign-off command gives SIGNOFF PASS on both levels and every
 project check passes: the hand-off check, flat timing in every mode at SS
 and FF with the threshold mix, hold-buffer area, shift phase separation and
-the routed floorplan, IR drop at the shift workload, and the scan shift and
-four-state reset simulations of the final netlists.
+the routed floorplan, IR drop at the shift workload, and the scan shift,
+four-state reset, capture, MBIST and TAP simulations of the final netlists.
 
 `.ci/run` is the test command. It runs the bench, coverage and the mutants
 through `signoff run --only`, places the partition with the placement gate
 and the floorplan check, proves the placed partition equal to its RTL,
-places the top, runs early sign-off on both placed levels, the scan shift
-simulation of both levels and the four-state reset simulation, and runs the
-project's checks on damaged inputs, which must fail. It ends with a line
-`N passed, N failed`.
+places the top, runs early sign-off on both placed levels, the scan shift,
+capture, MBIST and TAP simulations of both levels and the four-state reset
+simulation, and runs the project's checks on damaged inputs, which must
+fail. It ends with a line `N passed, N failed`.
