@@ -34,8 +34,13 @@ Each folder holds the files below, named after its level.
      - the same netlist with taps, fill and decaps
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics of the level's own nets
-   * - ``<level>_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - the three mode constraints, with the common files that they source
+   * - ``<level>_<mode>_<corner>.sdc``
+     - constraints of each mode (``func``, ``shift``, ``capture``) at each
+       corner, which read on their own. A mode with the same figures at
+       every corner has one file, ``<level>_<mode>.sdc``.
+   * - ``<level>_pins.txt``
+     - pin order from the final database, with each signal pin's direction,
+       edge, position along the edge, layer and centre
    * - ``MANIFEST.txt``
      - checkout and database that the views come from, and the SHA-256 of
        every file
@@ -71,19 +76,39 @@ Outline, pins and supplies
 
 The order of the pins along each edge is the one fixed at the floorplan, and
 their functions are given in Interface, sections Top-level ports and
-Partition ports. The partition's abstract blocks M1 to M5 over its whole
+Partition ports. ``<level>_pins.txt`` lists them pin by pin. Positions count
+from the west end of the north and south edges and from the south end of the
+west and east edges, and centres are in um from the outline's lower left
+corner. The partition's abstract blocks M1 to M5 over its whole
 outline, so the top routes across it on M6 and M7, and its M6 supply
 straps meet the partition's M5 straps through vias placed over them.
 
 Clocks and modes
 ----------------
 
-Every mode has its own SDC. The common file that a mode sources
-(``<level>_flow.sdc`` or ``<level>_test.sdc``) is copied alongside, so the
-folder reads on its own. Note that the constraints also source the
-sign-off tool's SDC procedures in ``/opt/signoff/sdc.tcl``, which set the
-port delays against the registers' mean clock arrival, so they read only
-where that file is installed.
+Every mode has its own SDC at each corner, and it reads on its own. The
+project's constraints count each port delay from the clock's arrival at one
+register, the one nearest the mean arrival of the tree, which the sign-off
+tool's SDC procedures pick once the tree is built. Chip integration has no
+such procedures, so ``make handoff`` reads the constraints on the routed
+netlist and its wires one mode and corner at a time, as sign-off does, and
+writes each port delay as a figure against the clock's edge at its source.
+A comment above the delays names the reference register and its latency.
+Input delays include the latency and output delays are reduced by it. For
+example, the partition's request inputs have 600 ps outside the block in
+``func``. At the slow corner the clock reaches the reference 176.870 ps
+(early) to 212.880 ps (late) after the edge, so ``hacc_slice_func_slow.sdc``
+gives them ``-max 812.880`` and ``-min 176.870``.
+
+Two cases need more, and both occur at the top in ``shift`` and
+``capture``. Delays on a generated clock (the scan phases) are given with
+``-source_latency_included``. Their output delays also take in the spread of
+the clock's source latency, because OpenSTA credits that spread back as
+reconvergence pessimism, so a timer that does not is pessimistic by it (37 to
+62 ps at the slow corner). A ``set_max_delay -ignore_clock_latency`` leaves
+the reference's latency out of a port delay, so each such path to an output
+(``rst_n`` to ``cand_valid`` and ``post_ready``) gets a bound of its own at
+the end of the file.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +241,17 @@ that fails. It checks the following for each level:
   to fast,
 - both netlists link against the kit's cell abstracts and the abstracts of
   the blocks inside, and their ports match the abstract,
-- every mode SDC reads from the folder on the netlist and the slow SPEF
-  with no unknown object, and every driven net with loads has parasitics,
+- every mode SDC reads at every corner on the netlist and that corner's
+  SPEF, opens no file outside the folder and names no unknown object, and
+  every driven net with loads has parasitics,
+- with it every port has the worst setup and hold slack that the source
+  constraints give with the sign-off procedures, to within 0.003 ps,
 - the GDS has the level as its only top cell, the outline of the abstract,
   and every block placed the expected number of times,
-- the checksums in the manifest match the files.
+- the checksums in the manifest match the files,
+- the pin order matches the abstract pin by pin, and the floorplan's pin
+  script (``flow/hacc_slice/pin_order.tcl`` or ``flow/hacc_top/pin_order.cfg``)
+  in edge, layer and order.
+
+``make handoff-check-negative`` runs these checks on a damaged copy of the
+partition's folder and passes only when each of them fails.

@@ -9,16 +9,30 @@ gds=$4
 model_sdc=$5
 rules=$6
 modes=$7
+corners=$8
+written=$9
 
 cp "$gds" "$folder/$level.gds"
 
-# mode constraints and the files that they source from their own folder
+# mode constraints, one file a corner unless every corner has the same figures
 for mode in $modes; do
-  cp "constraints/${level}_$mode.sdc" "$folder/"
-done
-sourced=$(sed -n 's/^source \[file join \[file dirname \[info script\]\] \(.*\)\]$/\1/p' "$folder"/*.sdc | sort -u)
-for file in $sourced; do
-  cp "constraints/$file" "$folder/"
+  first=""
+  same=1
+  for corner in $corners; do
+    file="$written/${level}_${mode}_$corner.sdc"
+    if [ -z "$first" ]; then
+      first=$file
+    elif ! cmp -s <(tail -n +2 "$first") <(tail -n +2 "$file"); then
+      same=0
+    fi
+  done
+  if [ $same = 1 ]; then
+    sed '1s/, [a-z]* corner$/, every corner/' "$first" > "$folder/${level}_$mode.sdc"
+  else
+    for corner in $corners; do
+      cp "$written/${level}_${mode}_$corner.sdc" "$folder/"
+    done
+  fi
 done
 
 checkout=$(git rev-parse HEAD)
@@ -34,6 +48,7 @@ fi
   echo "             sha256 $(sha256sum < "$database" | cut -d' ' -f1)"
   echo "GDS          $gds"
   echo "timing model constraints/$model_sdc without its set_driving_cell lines"
+  echo "constraints  constraints/${level}_{${modes// /,}}.sdc read on $level.v at each corner, port delays as figures"
   echo "extraction   $rules"
   echo "written      $(date -u '+%Y-%m-%d %H:%M UTC')"
   echo
