@@ -27,50 +27,74 @@ Mutants and coverage
 --------------------
 
 Sign-off's mutant and coverage checks were run on both levels with the
-clock gates of the register files in place (``signoff run
+clock gates of the register files in place. The partition's bench is the
+top's with ``u_slice0`` as the partition. The table gives three versions
+of the bench. The first two were run with ``signoff run
 signoff/hacc_top.toml --only design,bench,coverage,mutants`` and the same
-with ``signoff/hacc_slice.toml``, whose bench is the top's with
-``u_slice0`` as the partition).
+with ``signoff/hacc_slice.toml``. The current one was run at both levels
+with ``--only lock,design,bench,mutants -j 2`` for the mutants and with
+``--only design,bench,coverage`` for the coverage. Before the new tests
+were added, the top's mutants were run again on commit 0e40cb0 and gave
+the counts of 665639d. The lock check failed in all of these runs,
+because both limits files at 0e40cb0 differ from their locked copies,
+which has no bearing on the bench.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Run
+     - Bench
      - All modules
      - Control logic
      - Lines
      - Branches
    * - top
-     - before
+     - 9b7eba0
      - 26 of 30
      - 17 of 20
      - 99.5 %
      - 95.3 %
    * - top
-     - after
+     - 665639d
      - 27 of 30
      - 18 of 20
      - 100 %
      - 100 %
+   * - top
+     - current
+     - 28 of 30
+     - 20 of 20
+     - 100 %
+     - 100 %
    * - partition
-     - before
+     - 9b7eba0
      - 26 of 30
      - 18 of 20
      - 100 %
      - 100 %
    * - partition
-     - after
+     - 665639d
+     - 27 of 30
+     - 18 of 20
+     - 100 %
+     - 100 %
+   * - partition
+     - current
      - 27 of 30
      - 18 of 20
      - 100 %
      - 100 %
 
 The bars are 26 of 30 and 14 of 20 at both levels. The RTL did not
-change between the runs, so both draw the same mutants. The twelve runs
-take 3.6 s together. Each change below was first tried against a
-hand-made copy of the mutant in a scratch build, with the unchanged RTL
-passing the same run.
+change between the runs, so all of them draw the same mutants. None of
+the three new tests below acts on a mutant of the partition's draw, whose
+count therefore stays as it was. The twelve runs take about 4 s together
+(4.0 and 4.3 s in two runs, against 4.1 s for the bench of 0e40cb0 on the
+same machine). The new tests add 6 us of simulated time to run test=spill
+and 5 us to run test=tap. Each change below was first tried in a scratch
+build against the mutant, with the unchanged RTL passing the same run.
+For the last three the mutant was sign-off's mutated netlist with that
+mutant switched on, for the others a hand-made copy.
 
 Queue room at its edge (run test=spill). The ingress admits a beat when,
 for each slice and each n up to four, the beat holds fewer than n
@@ -104,6 +128,44 @@ scans through Pause-DR, Pause-IR and both Exit2 states, including Capture
 straight to Exit1 and Exit2 straight to Update (run test=tap). The latter
 covers the last branches of the TAP controller that no run reached.
 
+The current bench adds three tests.
+
+Spill turns with one bank full (run test=spill). Bank 1 serves slices 0
+and 1 only once bank 0 is full, and it then arbitrates between all four
+slices. The specification has spills from four slices in one cycle taken
+in turn (Specification, Spill buffer and drain). The run fills one bank
+from one slice and the other bank to 16 words short of full from another.
+It then sends 24 beats with one posting for each slice, every slice
+posting one ID whose home line is full at a probe limit of 1. The other
+80 postings are dropped. Taken in turn, a waiting slice gets one grant in
+every four, so each slice must keep at least two of the 16 words, which
+leaves room for slices that begin a cycle apart. The RTL gives each slice
+four. With bit 1 of bank 1's pointer stuck at 1 after a grant to either of
+the next two slices in its order, slices 0 and 3 took turns and slice 2
+kept no word. The run is made with either bank full.
+
+Capture-DR's edge (run test=tap). IEEE 1149.1 loads the data register on
+the rising TCK edge that leaves Capture-DR. MBIST_STATUS can differ
+between that edge and the one before only through done, and ``rst_n``
+clears done at the next ``clk`` edge without touching the TAP. The run
+selects MBIST_STATUS after a start refused in mid-query, then pulses
+``rst_n`` so that done falls before the TCK edge one, two or three edges
+ahead of the capture edge. Done reaches the TAP through a two-flop
+synchronizer (Specification, Scan, MBIST and the TAP), so the cleared done
+must be shifted out in the last two cases and not in the first. A TAP
+that captures in Select-DR still shows done high with the reset two edges
+ahead. Only the done bit is compared, because the reset clears refused at
+once.
+
+Banks unclocked in test mode (run test=test_mode). The specification
+leaves the register files unclocked in shift and capture, because
+``test_mode`` holds their enables low. The register-file model now counts
+the clock edges it receives while the bench holds ``test_mode`` high,
+from 20 ns after its rise to its fall, and any edge fails the run. In the
+first test-mode window the bench also offers random beats for 400 ns,
+which reach the probes. With reads left enabled in test mode, one bank
+took 40 edges there.
+
 Note that a reset in test mode does not clear the tables. The banks are
 held idle in test mode, so the clear that follows such a reset steps
 through the lines without writing them, and a query after leaving test
@@ -122,28 +184,23 @@ The mutants still surviving, with the reason no test takes them:
    * - top
      - slice drain, one pending bit inverted in the pick of the first slot
      - After the first beat of a line the slice sends one entry a beat
-       instead of two. Every entry still leaves exactly once, so only the
-       time of the drain changes, and no drain time is specified.
+       instead of two. Two entries a beat is a rule of the partition's
+       drain port, which the bench cannot see from the top's ports. Every
+       entry still leaves exactly once, so there only the time of the
+       drain changes, and no drain time is specified.
    * - top
-     - TAP captures the data register in Select-DR, one state early
-     - Only done can change between the two states. It changes at a time
-       set by the run length and its synchronizer, neither of which is
-       specified, and where the bench controls it (start written, TAP
-       reset) MBIST_STATUS cannot be the selected instruction.
-   * - top
-     - two changes of the spill arbiter's round robin
-     - They change the order of grants. A slice that holds spill_ready is
-       left out of the next grant, so two slices alternate whatever the
-       priority, and the order in a bank is free.
-   * - top
-     - table reads left enabled in test mode
-     - A read in test mode only reloads the bank's output register, and
-       every user reads again before it looks at the data. Nothing is
-       specified about bank activity in test mode.
+     - spill arbiter, bit 1 of bank 1's pointer stuck at 1 when it grants
+       the slice it served last once more
+     - The pointer is wrong only when bank 1 takes the spills of slices 0
+       and 1, because its own slices' numbers have bit 1 set. It then
+       changes which slice goes first, and the order in a bank is free. A
+       waiting slice is still served within three grants, as with the
+       right pointer (a cycle model of the arbiter, outside the bench,
+       over 5,000 random request patterns), so the turns hold.
    * - partition
      - slice drain, a constant bit inverted in the pick of the second slot
      - As with the first slot, some lines go out one entry a beat, every
-       entry once.
+       entry once, and the bench sees only the top's ports.
    * - partition
      - slice drain, first_slot[7] stuck at 0
      - The valid bits of a line are always a prefix of its slots, because

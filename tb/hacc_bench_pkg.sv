@@ -60,4 +60,9 @@ package hacc_bench_pkg;
     return 1'b0;
   endfunction
 
+  // The bench sets banks_held while test_mode has settled high, and the
+  // register-file model counts every clock edge that reaches it meanwhile.
+  bit          banks_held = 1'b0;
+  int unsigned held_bank_edges = 0;
+
 endpackage

@@ -131,10 +131,12 @@ module hacc_tb;
   bit flush_request = 1'b0;
   bit driver_on = 1'b1;
   int valid_percent = 100;
+  bit offer_random = 1'b0;
   longint unsigned last_accept_cycle = 0;
 
+  // with the driver off, offer_random presents random beats that no check follows
   always @(posedge clk) begin
-    if (post_valid && post_ready) begin
+    if (post_valid && post_ready && driver_on) begin
       model.take_beat(post_data);
       beats_accepted++;
       last_accept_cycle = hacc_bench_pkg::cycle;
@@ -157,7 +159,7 @@ module hacc_tb;
       end else begin
         if (pending.size() > 0 && pending[0].gap > 0)
           pending[0].gap--;
-        post_valid <= 1'b0;
+        post_valid <= !driver_on && offer_random;
         post_data <= pacing.wide();
       end
     end
@@ -166,6 +168,7 @@ module hacc_tb;
   // candidate monitor
   int ready_percent = 100;
   logic [63:0] candidates[$];
+  logic [63:0] query_candidates[$];
   bit beat_had_empty = 1'b0;
   logic [255:0] last_end_beat = '0;
   longint unsigned ready_high_cycles = 0;
@@ -188,6 +191,7 @@ module hacc_tb;
       if (item.kind == END_OF_QUERY) begin
         candidates_checked += candidates.size();
         accumulator::check_end(item, candidates, beat, faults);
+        query_candidates = candidates;
         last_end_beat = beat;
         ends_seen++;
         spilled_total += int'(beat[159:128]);
@@ -474,6 +478,15 @@ module hacc_tb;
       2: return int'(last_end_beat[159:128]);
       default: return int'(last_end_beat[255:224]);
     endcase
+  endfunction
+
+  // partial slots of one ID in the last query that ended
+  function automatic int partial_slots(logic [31:0] id);
+    int count = 0;
+    foreach (query_candidates[c])
+      if (query_candidates[c][0] && query_candidates[c][63:32] == id)
+        count++;
+    return count;
   endfunction
 
   task automatic expect_spills(int spilled, int dropped);
@@ -1000,6 +1013,10 @@ module hacc_tb;
     end_query();
     expect_spills(2, 0);
 
+    // four slices sharing the last words of either bank
+    overflow_turns(0);
+    overflow_turns(1);
+
     // queue credits at their edge, in every slice
     for (int k = 0; k < 4; k++)
       queue_edge(k);
@@ -1007,6 +1024,54 @@ module hacc_tb;
     write_register(REG_PROBE_LIMIT, 8);
     set_reset_hash();
     settle();
+  endtask
+
+  // One bank is filled from one of its slices and the other bank up to its
+  // last 16 words. Then all four slices spill together, one walker each, into
+  // the bank with room, which must take them in turn. A waiting slice then
+  // gets one grant in four, so each keeps at least two of the 16 words and
+  // the rest are dropped.
+  task automatic overflow_turns(int full_bank);
+    logic [31:0] filler[4][$];
+    logic [31:0] fill_walker[2];
+    logic [31:0] walker[4];
+    int fill_slice[2];
+    int kept;
+
+    write_register(REG_PROBE_LIMIT, 1);
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 8; k++)
+        filler[s].push_back(id_at(s, 10));
+      post_each(filler[s]);
+      walker[s] = id_at(s, 10);
+    end
+    fill_slice[0] = 2 * full_bank;
+    fill_slice[1] = 3 - 2 * full_bank;
+    for (int b = 0; b < 2; b++)
+      fill_walker[b] = id_at(fill_slice[b], 10);
+    settle();
+
+    for (int n = 0; n < 64; n++)
+      send(beat_of(post(fill_walker[0], 24'(4 * n + 1)), post(fill_walker[0], 24'(4 * n + 2)),
+                   post(fill_walker[0], 24'(4 * n + 3)), post(fill_walker[0], 24'(4 * n + 4))));
+    settle();
+    for (int n = 0; n < 60; n++)
+      send(beat_of(post(fill_walker[1], 24'(4 * n + 1)), post(fill_walker[1], 24'(4 * n + 2)),
+                   post(fill_walker[1], 24'(4 * n + 3)), post(fill_walker[1], 24'(4 * n + 4))));
+    settle();
+
+    for (int n = 0; n < 24; n++)
+      send(beat_of(post(walker[0], 24'(n + 1)), post(walker[1], 24'(n + 1)), post(walker[2], 24'(n + 1)),
+                   post(walker[3], 24'(n + 1))));
+    end_query();
+    expect_spills(512, 80);
+    for (int s = 0; s < 4; s++) begin
+      kept = partial_slots(walker[s]);
+      $display("overflow into bank %0d: slice %0d kept %0d of the last 16 words", 1 - full_bank, s, kept);
+      if (kept < 2)
+        fail($sformatf("overflow into bank %0d: slice %0d kept %0d of the last 16 words while all four spilled",
+                       1 - full_bank, s, kept));
+    end
   endtask
 
   // Walkers keep the slice stalled with its queue full, so that it hands
@@ -1499,6 +1564,47 @@ module hacc_tb;
       fail($sformatf("shifted %h out for %h after loading the captured instruction", data[11:0], bypass_in[11:0]));
   endtask
 
+  // Capture-DR loads MBIST_STATUS on the TCK edge that leaves it. rst_n
+  // clears the done of a refused start a given number of TCK edges before
+  // that one. The change passes the two-flop synchronizer on the second
+  // edge, so done must read 0 when it was cleared two or more edges ahead
+  // and still 1 when only one edge ahead. Only bit 0 is compared, because
+  // the reset also clears refused at once.
+  task automatic tap_capture_edge();
+    logic [31:0] ids[$];
+    logic [63:0] captured;
+    int waited;
+
+    for (int ahead = 1; ahead <= 3; ahead++) begin
+      ids.delete();
+      repeat (4)
+        ids.push_back(fresh_id());
+      post_each(ids);
+      settle();
+      mbist_start(1'b1);
+      tap_select(IR_MBIST_STATUS);
+      tap_dr(8, '0, captured);
+      if (captured[7:0] != 8'h81)
+        fail($sformatf("MBIST_STATUS %h for a start in mid-query, expected 81", captured[7:0]));
+
+      fork
+        begin
+          tap_idle(1);
+          tap_dr(8, '0, captured);
+        end
+        begin
+          repeat (4 - ahead) @(negedge tck);
+          reset_clk_domain(8);
+        end
+      join
+      if (captured[0] != (ahead < 2))
+        fail($sformatf("done captured as %b with rst_n %0d TCK edges ahead of Capture-DR's edge", captured[0], ahead));
+
+      mbist_start(1'b0);
+      wait_ready(600, waited);
+    end
+  endtask
+
   task automatic test_tap();
     logic [3:0] captured;
     logic [63:0] data;
@@ -1552,6 +1658,7 @@ module hacc_tb;
     tap_abort = 1'b0;
     tap_check_idcode("after trst_n in an instruction scan");
 
+    tap_capture_edge();
     small_query(6);
   endtask
 
@@ -1663,7 +1770,14 @@ module hacc_tb;
     driver_on = 1'b0;
     ready_percent = 0;
     test_mode = 1'b1;
-    #200.0;
+    #20.0;
+    hacc_bench_pkg::held_bank_edges = 0;
+    hacc_bench_pkg::banks_held = 1'b1;
+
+    // beats offered in capture reach the probes, whose banks stay unclocked
+    offer_random = 1'b1;
+    #400.0;
+    offer_random = 1'b0;
 
     // the through-bus runs on the top's phase, so a held input reaches feat_out
     feat_hold = 1'b1;
@@ -1692,7 +1806,10 @@ module hacc_tb;
     scan_en = 1'b0;
     scan_in = '0;
     #30.0;
+    hacc_bench_pkg::banks_held = 1'b0;
     test_mode = 1'b0;
+    if (hacc_bench_pkg::held_bank_edges != 0)
+      fail($sformatf("%0d clock edges reached the table banks in test mode", hacc_bench_pkg::held_bank_edges));
 
     // back in functional mode, a full reset
     repeat (10) @(negedge clk);
@@ -1715,7 +1832,10 @@ module hacc_tb;
     driver_on = 1'b0;
     ready_percent = 0;
     test_mode = 1'b1;
-    #100.0;
+    #20.0;
+    hacc_bench_pkg::held_bank_edges = 0;
+    hacc_bench_pkg::banks_held = 1'b1;
+    #80.0;
     rst_n = 1'b0;
     model.reset();
     #20.0;
@@ -1729,7 +1849,10 @@ module hacc_tb;
       fail("post_ready still low 4 us after a reset in test mode");
     else
       $display("post_ready rose %0d ns after a reset in test mode", 10 * waited);
+    hacc_bench_pkg::banks_held = 1'b0;
     test_mode = 1'b0;
+    if (hacc_bench_pkg::held_bank_edges != 0)
+      fail($sformatf("%0d clock edges reached the table banks in test mode", hacc_bench_pkg::held_bank_edges));
 
     repeat (10) @(negedge clk);
     driver_on = 1'b1;

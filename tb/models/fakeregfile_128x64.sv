@@ -52,6 +52,11 @@ module fakeregfile_128x64 (
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
   end
 
+  // clocks while the banks are held idle
+  always @(posedge rclk or posedge wclk)
+    if (hacc_bench_pkg::banks_held)
+      hacc_bench_pkg::held_bank_edges++;
+
   always_ff @(posedge wclk) begin
     for (int w = 0; w < hacc_bench_pkg::WATCHES; w++)
       if (wen_in && hacc_bench_pkg::watch_on && !hacc_bench_pkg::watch_written[w]
