@@ -316,26 +316,42 @@ proc check_chains {count first_port exempt_patterns} {
   report [expr {$plain == 0}] scan-flops "$plain flops outside the chains that are not exempt ($exempt_patterns)"
 }
 
-# Macro orientation: each macro's pins face the logic between its column
-# and the middle of the core
+# Macro orientation: each bank's pin edge (west in R0, east when mirrored)
+# faces open core, neither the core's edge nor another bank
 proc check_bank_orientation {} {
-  set middle [expr {([$::core xMin] + [$::core xMax]) / 2.0}]
-  set wrong {}
-  set count 0
+  set dbu [$::block getDbUnitsPerMicron]
+  set reach [expr {int(1.0 * $dbu)}]
+  set boxes {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-      continue
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      lappend boxes [list $inst [$inst getBBox]]
     }
-    incr count
-    set box [$inst getBBox]
-    set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $middle}]
-    set expected [expr {$west ? "MY" : "R0"}]
-    if {[$inst getOrient] ne $expected} {
+  }
+  set wrong {}
+  foreach entry $boxes {
+    lassign $entry inst box
+    switch [$inst getOrient] {
+      R0 { set x [expr {[$box xMin] - $reach}] }
+      MY { set x [expr {[$box xMax] + $reach}] }
+      default {
+        lappend wrong "[$inst getName] [$inst getOrient]"
+        continue
+      }
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set blocked [expr {$x <= [$::core xMin] || $x >= [$::core xMax]}]
+    foreach other $boxes {
+      set other_box [lindex $other 1]
+      if {$x > [$other_box xMin] && $x < [$other_box xMax] && $y > [$other_box yMin] && $y < [$other_box yMax]} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
       lappend wrong "[$inst getName] [$inst getOrient]"
     }
   }
-  report [expr {$count == 8 && [llength $wrong] == 0}] macro-orientation \
-    "$count banks; [llength $wrong] not facing the middle[expr {[llength $wrong] ? ": $wrong" : ""}]"
+  report [expr {[llength $boxes] == 8 && [llength $wrong] == 0}] macro-orientation \
+    "[llength $boxes] banks; [llength $wrong] with pins not facing open core[expr {[llength $wrong] ? ": $wrong" : ""}]"
 }
 
 # Top level: outline, partitions in one row, channels, spill banks

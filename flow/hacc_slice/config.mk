@@ -24,8 +24,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan, with the outline derived in floorplan.tcl
-export DIE_AREA = 0 0 44.28 142.02
-export CORE_AREA = 1.08 1.08 43.2 140.94
+export DIE_AREA = 0 0 73.872 85.59
+export CORE_AREA = 1.08 1.08 72.792 84.51
 export FOOTPRINT_TCL = $(FLOW_DIR)floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 
@@ -49,6 +49,8 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+
+
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and the repair after it
@@ -59,9 +61,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The stage clears SDC_FILE, so the constraints come under a name of our own.
 export CLOCKED_SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
 
-# Hold is repaired to 15 ps. At 10 ps, sign-off on the extracted wires read
-# the fast corner 8 ps worse than the flow did.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 20 ps. At 10 ps, sign-off on the extracted wires read
+# the fast corner 8 ps worse than the flow did, and at 15 ps the partition
+# of four bank columns ended 1.4 ps short at sign-off, on the first flop of
+# a scan chain behind its port. At 25 ps repair added 739 hold buffers, the
+# bank pin channels crowded and detailed routing ended with 290 faults.
+export HOLD_SLACK_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl

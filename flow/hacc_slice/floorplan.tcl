@@ -2,27 +2,28 @@
 
 # Outline
 #
-# The bank columns set the height. Four banks of 33.6 um stand on the south
-# core edge (134.4 um), and a north strip of 20 rows (5.4 um) above them holds
-# the port registers, so the core is 518 rows or 139.86 um tall.
+# The eight banks stand in four columns of two, in two halves side by side.
+# Each half has a column on either side of a middle where the compare logic
+# sits, with both columns' pins facing it. The inner columns of the halves
+# stand back to back, and the wires from one half to the other (the posting
+# under compare, the write and bypass registers, the hit score and the slot
+# flags, about 260) pass north of the banks. Two banks of 33.6 um make
+# 67.2 um, and a north strip of 8.1 um holds the port registers and those
+# wires, so the core is 279 rows or 75.33 um tall.
+#
+# One row of eight columns would leave four pin channels of 2 to 4 um, where
+# each needs about 6 um of M3 and M5 for two banks' 213 wires.
 #
 # The width follows from 52% utilization of the core by cells, taps and banks
-# together, counted on the final netlist. From the first synthesis:
+# together. The routed partition of the earlier outline used 3,051 um2 of
+# its core (cells, taps and the eight banks of 8.36 x 33.6 um):
 #
-#   standard cells after synthesis                      605 um2
-#   scan swap, 619 flops at 0.073 um2 each               45 um2
-#   port buffers, tie cells and repair at placement      80 um2
-#   clock tree and hold buffers, about 10%               70 um2
-#   taps                                                 31 um2
-#   eight banks of 8.36 x 33.6 um                     2,247 um2
-#   total                                             3,078 um2
+#   core area  = 3,051 / 0.52 = 5,867 um2
+#   core width = 5,867 / 75.33 = 77.9 um, taken as 1,443 sites (77.922 um)
+#   middles    = (77.922 - 4 x 8.36) / 2 = 22.24 um each
 #
-#   core area  = 3,078 / 0.52 = 5,919 um2
-#   core width = 5,919 / 139.86 = 42.3 um, taken as 780 sites (42.12 um)
-#
-# A margin of 1.08 um (four rows) on every side gives the die, 44.28 x 142.02
-# um. The first cut of 69 um assumed 21,000 cells, where the partition has
-# about 4,300 after synthesis.
+# A margin of 1.08 um (four rows) on every side gives the die, 80.082 x
+# 77.49 um (6,206 um2).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -102,7 +103,10 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 place_edge [expand_buses $north_pins] \
   [free_tracks $core_left [expr {$core_left + 1.0}] [expr {$core_right - 1.0}]] [expr {$die_top - 0.12}]
 
-# test pins between the bank columns, where the chains run
+# test pins under the spine, where the chains run
 set bank_width 8.36
+set side_channel 8.64
+set spine_left [expr {$core_left + 2 * $bank_width + $side_channel}]
+set spine_right [expr {$core_right - 2 * $bank_width - $side_channel}]
 place_edge [expand_buses $south_pins] \
-  [free_tracks $core_left [expr {$core_left + $bank_width + 4.0}] [expr {$core_right - $bank_width - 4.0}]] 0.12
+  [free_tracks $core_left [expr {$spine_left + 1.0}] [expr {$spine_right - 1.0}]] 0.12

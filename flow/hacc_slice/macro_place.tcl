@@ -1,4 +1,4 @@
-# Table banks in two columns of four, pins facing the compare logic
+# Table banks in four columns of two, each half's pins facing its middle
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -6,6 +6,7 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -18,37 +19,49 @@ if {[llength $banks] != 8} {
   utl::error FLW 901 "expected 8 table banks, found [llength $banks]"
 }
 
-# The register file has all its pins on the west edge, on M4. The west column
-# is mirrored so that both columns face the middle. Each bank sits on a
-# multiple of the M4 pitch (0.048 um), which puts every pin on a track.
+# The register file has all its pins on the west edge, on M4. Columns are
+# mirrored in turn, so that each half's two columns face its middle, and the
+# inner columns stand back to back on the core's centre line. Each bank sits
+# on a multiple of the M4 pitch (0.048 um), which puts every pin on a track.
+# Slots run from west to east, the north bank of a column first, in the
+# order of the select's priority.
 set bank_width 8.36
 set bank_height 33.6
+set waist 8.1
 set column_bottom [expr {0.048 * ceil($core_bottom / 0.048)}]
-set west_x $core_left
-set east_x [expr {$core_right - $bank_width}]
+set centre [expr {($core_left + $core_right) / 2.0}]
+set side_channel 8.64
+set columns [list \
+  [list $core_left MY] \
+  [list [expr {$core_left + $bank_width + $side_channel}] MY] \
+  [list [expr {$core_right - 2 * $bank_width - $side_channel}] R0] \
+  [list [expr {$core_right - $bank_width}] R0]]
 
-# banks 0 to 3 in the west column and 4 to 7 in the east, from the north down
 for {set slot 0} {$slot < 8} {incr slot} {
-  set name [lindex $banks $slot 0]
-  set row [expr {3 - $slot % 4}]
-  set y [expr {$column_bottom + $row * $bank_height}]
-  if {$slot < 4} {
-    place_macro -macro_name $name -location [list $west_x $y] -orientation MY
-  } else {
-    place_macro -macro_name $name -location [list $east_x $y] -orientation R0
-  }
+  lassign [lindex $columns [expr {$slot / 2}]] x orientation
+  set y [expr {$column_bottom + (1 - $slot % 2) * ($bank_height + $waist)}]
+  place_macro -macro_name [lindex $banks $slot 0] -location [list $x $y] -orientation $orientation
   [lindex $banks $slot 1] setPlacementStatus FIRM
 }
 
 # Hold buffers for the bank inputs are added after the clock tree, beside the
-# pins. A band of half density along each pin edge keeps room for them. It
-# starts one um past the row ends, clear of the end caps.
-set column_top [expr {$column_bottom + 4 * $bank_height}]
+# pins. A band of half density along each bank's pin edge keeps room for
+# them. It starts one um past the row ends, clear of the end caps, and
+# leaves the waist's rows, which carry taps, alone.
 set band_start [expr {$::env(MACRO_ROWS_HALO_X) + 1.0}]
 set band 3.0
-set west_band [expr {$west_x + $bank_width + $band_start}]
-set east_band [expr {$east_x - $band_start}]
-create_blockage -region [list $west_band $column_bottom [expr {$west_band + $band}] $column_top] \
-  -max_density 50
-create_blockage -region [list [expr {$east_band - $band}] $column_bottom $east_band $column_top] \
-  -max_density 50
+foreach entry $banks {
+  set inst [lindex $entry 1]
+  set box [$inst getBBox]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    set edge [expr {[$box xMax] / double($dbu) + $band_start}]
+    create_blockage -region [list $edge $y0 [expr {$edge + $band}] $y1] -max_density 50
+  } else {
+    set edge [expr {[$box xMin] / double($dbu) - $band_start}]
+    create_blockage -region [list [expr {$edge - $band}] $y0 $edge $y1] -max_density 50
+  }
+}
+
+
