@@ -11,6 +11,15 @@ foreach lib $env(TOP_MACRO_LIBS) {
 }
 set_dont_use $env(TOP_DONT_USE)
 
+# Floorplan of the layout, where one is given: the die, pins, macros and
+# unit fences, so that long wires count in the timing
+if {$env(TOP_FLOORPLAN_DEF) ne ""} {
+  foreach lef $env(TOP_LEFS) {
+    read_lef $lef
+  }
+  read_def $env(TOP_FLOORPLAN_DEF)
+}
+
 # sources
 set rtl_options {}
 foreach dir $env(TOP_INCLUDE) {
@@ -33,6 +42,17 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_po
 
 # the constraints take their port budgets from the sign-off helper
 read_sdc -read_dir /opt/signoff $env(TOP_SDC)
+
+# Room for the wires behind the partitions' outputs. The drain streams run
+# up to 110 um from the outer partitions to the drain merge in the middle
+# of the strip, and global route found 250 to 400 ps from a partition's
+# pin through the merge's slice multiplexer where the estimate, also with
+# the floorplan, saw about 100 ps. The merge's 31-bit score compare was
+# then built as a ripple of a dozen gates and missed by 90 to 180 ps, with
+# the partitions' output delays counted up to 70% late. Paths from the
+# drain pins get 250 ps less here, so that the compare is built for the
+# time that is really left.
+set_max_delay 1000 -through [get_pins u_slice*/drain_*]
 
 # the instantiated clock gates stay even where an enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]

@@ -5,5 +5,5 @@ ifndef LAYPNR
 LAYPNR := $(shell command -v laypnr)
 endif
 
-TOP_SYNTH_COMMAND = $(GATESYN) --run-record $(TOP_BUILD)/synth/synth.run.json $(TOP_ROOT)/tools/synth_top.tcl
+TOP_SYNTH_COMMAND = $(GATESYN) --run-record $(TOP_BUILD)/$(1)/synth.run.json $(TOP_ROOT)/tools/synth_top.tcl
 TOP_FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR)
