@@ -85,11 +85,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # test controls
 #
-# scan_en reaches every scan flop and clock gate on the die, so it gets a
-# third of the period outside and the rest for its tree. test_mode is static
-# and stays untimed.
-set_input_delay {*}$core -max 400 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# test_mode and scan_en stay untimed, as in the modes: functional mode holds
+# both low, shift holds both high and capture holds test_mode high and
+# scan_en low, and the tester changes scan_en only between shift and
+# capture, with the phases stopped. Timed against clk, scan_en had a path
+# of 1.25 ns that no mode has, about 300 ps short into the partitions, which
+# repair spent cells on and which hid real paths. scan_en is left free
+# rather than held low, so that the shift paths through the scan inputs
+# keep their hold repair.
 
 # scan ports
 #

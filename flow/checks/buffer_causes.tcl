@@ -144,7 +144,7 @@ foreach inst [$block getInsts] {
     }
     set class clock
     set origin [expr {$cause eq "clock" ? $prefix : ($made ? "synthesis" : "other names")}]
-  } elseif {$cause eq "clock"} {
+  } elseif {$cause eq "clock" && $prefix eq "clkbuf"} {
     lappend unclassified "$name ([$master getName]) is named by the tree builder but drives no clock net"
     continue
   } elseif {$cause ne ""} {

@@ -29,8 +29,11 @@ proc leaf_name {name} {
 # Prefixes of the repair steps, grouped as in the stock flow's picture of
 # the resizer's cells. The buffers of the electrical repair (slew, load,
 # fanout, wire length) count with the setup repair. The setup repair also
-# rebuilds cones of logic under the name remap.
+# rebuilds cones of logic under the name remap. The tree builder buffers
+# the select of each copy that it makes of a clock mux or gate
+# (clkgate_enable), and those count with the clock tree.
 set ::inserted_prefixes {
+  clkgate_enable clock
   input        port
   output       port
   hold         hold

@@ -20,6 +20,96 @@ foreach fence $::top_fences {
 }
 adopt_fenced_cells [$block getInsts]
 
+# Spill banks on an early branch
+#
+# Each spill bank hangs on the output of an ungated tree buffer within
+# 90 um of its clock pin, two stages above the leaves where there is one
+# and else one stage, so that it is clocked about
+# two buffer delays ahead of the registers that drive its inputs. Their
+# 50 ps hold time then needs no chain of delay cells at FF, and the read
+# data leaves that much earlier. Stages are counted from the clk port
+# through every cell of the tree (buffers, the domain's clock mux and the
+# copies that the tree builder makes of it, clock gates), and only plain
+# buffers are taken as branch points. A first version counted from the
+# mux's own output through buffers alone, which missed the subtrees of the
+# mux's copies, and hung bank 1 on a buffer 423 um away, whose subtree
+# then came up to 120 ps late.
+proc tree_levels {root} {
+  set levels [dict create]
+  set gated [dict create]
+  set leaves {}
+  set front [list [list $root 0]]
+  set depth 0
+  while {[llength $front] > 0} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net behind_gate
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [dict exists $levels $inst]} {
+          continue
+        }
+        set is_gate [expr {[$inst findITerm GCLK] ne "NULL"}]
+        if {[$master isSequential] && !$is_gate} {
+          lappend leaves $depth
+          continue
+        }
+        dict set levels $inst [expr {$depth + 1}]
+        dict set gated $inst [expr {$behind_gate || $is_gate}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] [dict get $gated $inst]]
+          }
+        }
+      }
+    }
+    set front $next
+    incr depth
+  }
+  return [list $levels $gated $leaves]
+}
+
+foreach entry $::spill_clock_pins {
+  lassign $entry bank_name net_name
+  set bank [$block findInst $bank_name]
+  lassign [tree_levels [[$block findBTerm clk] getNet]] levels gated leaves
+  if {[llength $leaves] == 0} {
+    utl::error FLW 21 "no registers found on the tree of clk"
+  }
+  set leaf_level [lindex [lsort -integer $leaves] [expr {[llength $leaves] / 2}]]
+  set target [expr {max(1, $leaf_level - 2)}]
+  set pin_box [[$bank findITerm clk] getBBox]
+  set reach [expr {90 * [$block getDbUnitsPerMicron]}]
+  set best {}
+  set best_key {}
+  dict for {inst level} $levels {
+    if {![string match BUF* [[$inst getMaster] getName]] || [dict get $gated $inst]
+        || $level < $target || $level > $target + 1} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+    if {$distance > $reach} {
+      continue
+    }
+    set key [list [expr {abs($level - $target)}] $distance]
+    if {$best eq {} || [lindex $key 0] < [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && $distance < [lindex $best_key 1])} {
+      set best $inst
+      set best_key $key
+      set best_level $level
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 22 "no ungated tree buffer at level $target or [expr {$target + 1}] within 90 um of $bank_name among [dict size $levels] cells of the tree of clk"
+  }
+  [$bank findITerm clk] connect [[$best findITerm Y] getNet]
+  utl::info FLW 23 [format "%s clocked from %s, level %d of %d, %.0f um away" $bank_name \
+    [$best getName] $best_level $leaf_level [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again once it stands.
 set ::clock_tree_built 1

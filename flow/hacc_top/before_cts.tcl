@@ -25,6 +25,26 @@ foreach region [$block getRegions] {
 }
 utl::info FLW 16 "[llength $::top_fences] fences lifted for the clock tree"
 
+# Spill banks off the clock net
+#
+# The tree builder would give the spill banks a macro tree of their own.
+# They join the register tree once it stands (after_cts.tcl), a little
+# ahead of the registers that feed them.
+set ::spill_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 18 "[$inst getName]/clk is on no net"
+  }
+  lappend ::spill_clock_pins [list [$inst getName] [$net getName]]
+  $iterm disconnect
+}
+utl::info FLW 19 "[llength $::spill_clock_pins] spill bank clock pins taken off the clock net"
+
 # Registers behind one clock gate
 #
 # Timing-driven placement can pull single registers of a gated group far

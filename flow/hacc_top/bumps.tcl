@@ -1,15 +1,10 @@
 # Supply sources for sign-off, where the M9 straps pass under each bump
 
-# The bumps stand on a 50 um grid from (61.1, 25) um, VDD and VSS
-# alternating along rows and columns. The columns are placed so that each
-# partition's centre lies within 9.4 um of the midpoint between a VDD and a
-# VSS bump of the row through the partitions, since the partitions draw most
-# of the current; M9's straps follow the columns (the top's grid script). A
-# pad is taken as 16 um wide until the package drawing gives it. Bumps whose
-# pad would overhang the die are left out.
-set bump_pitch 50.0
-set bump_origin_x 61.1
-set bump_origin_y 25.0
+# The bump grid comes from the floorplan, and M9's straps follow its
+# columns (the top's grid script). A pad is taken as 16 um wide until the
+# package drawing gives it. Bumps whose pad would overhang the die are left
+# out.
+source [file join [file dirname [info script]] floorplan.tcl]
 set pad_width 16.0
 
 # A pad joins each strap under it along its whole width. The strap is fed at

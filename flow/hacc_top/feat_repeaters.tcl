@@ -3,19 +3,16 @@
 source [file join [file dirname [info script]] floorplan.tcl]
 
 # Each bit crosses the die in one cycle on M6, over the partitions. We give
-# it a repeater in the middle of each side column, at each column's edge and
-# in each channel, so that no hop is longer than about 60 um, and keep the
-# repair steps off them. Each repeater stands at the height of its bit. Its
+# it a repeater in each channel between the partitions, so that no hop is
+# longer than about 100 um, and keep the repair steps off them. Each repeater stands at the height of its bit. Its
 # output net takes a name of its own, since a netlist reader rejects a cell
 # and a net of the same name.
 set block [ord::get_db_block]
 set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set stops [list [expr {$core_margin + $side_column / 2}] [expr {[slice_x 0] - $channel_width / 2}]]
+set stops {}
 for {set k 0} {$k < 3} {incr k} {
   lappend stops [expr {[slice_x $k] + $slice_width + $channel_width / 2}]
 }
-lappend stops [expr {[slice_x 3] + $slice_width + $channel_width / 2}] \
-  [expr {$die_width - $core_margin - $side_column / 2}]
 
 set stage2 [$block findRegion feat_stage2]
 set repeaters 0

@@ -27,11 +27,11 @@ if {$k != 4} {
   utl::error FLW 2 "expected four hacc_slice partitions, found $k"
 }
 
-# Spill banks sit in the north-west and north-east corners, flush with the
-# core's top edge. Their pins are all on one side, so bank 0 is mirrored to
-# face east and bank 1 faces west, both towards the partitions. The gap to
-# the partition row leaves room for the pins' wiring and hold buffers.
-set bank_gap 12.96
+# Spill banks stand at the west and east ends of the north strip, flush
+# with the core's top edge, above the side columns. Their pins are all on
+# one side, so bank 0 is mirrored to face east and bank 1 faces west, both
+# towards the drain merge in the middle. Beside the merge, a 42 um macro
+# would take about half of the strip's east-west tracks at its cut.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -58,12 +58,12 @@ set bank_y [expr {round($core_top * $dbu) - [$bank_master getHeight]}]
 set bank_y [expr {$bank_y - (($bank_y + $pin_y - $track_origin) % $track_pitch)}]
 set bank_y [expr {double($bank_y) / $dbu}]
 
-set west_bank_x [expr {$core_margin + $side_column - $bank_gap - $bank_width}]
+set west_bank_x $core_margin
 $west_bank setOrient MY
 $west_bank setLocation [um $west_bank_x] [um $bank_y]
 $west_bank setPlacementStatus FIRM
 
-set east_bank_x [expr {$die_width - $core_margin - $side_column + $bank_gap}]
+set east_bank_x [expr {$die_width - $core_margin - $bank_width}]
 $east_bank setOrient R0
 $east_bank setLocation [um $east_bank_x] [um $bank_y]
 $east_bank setPlacementStatus FIRM
@@ -71,7 +71,7 @@ $east_bank setPlacementStatus FIRM
 # Fences and blockages
 #
 # Exclusive regions hold the through-bus stages along the west and east
-# edges, each slice's queue above its partition, the other units of the
+# edges, beside their pins, each slice's queue above its partition, the other units of the
 # north strip between the side columns and the test logic in the south
 # strip. Cells are found by name, since synthesis keeps the module
 # hierarchy, and the two bus stages by their connections. Buffers that later
@@ -96,8 +96,9 @@ $east_bank setPlacementStatus FIRM
 # the top's under the clk port (clock_muxes.tcl), and only the scan phases,
 # at 10 ns, now cross the die.
 #
-# Soft blockages keep global placement out of the channels and the empty
-# lower part of the side columns, while repair can still use them.
+# Soft blockages keep global placement out of the channels and the side
+# columns' room between the bus stages and the partitions, while repair can
+# still use them.
 proc fence {name boxes insts} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType EXCLUSIVE
@@ -200,7 +201,7 @@ foreach inst $members(feat) {
   }
 }
 
-set stage_width 5.4
+set stage_width 8.1
 set slice_top [expr {$slice_y + $slice_height}]
 set west_edge [expr {$core_margin + $stage_width}]
 set east_edge [expr {$die_width - $core_margin - $stage_width}]
@@ -212,14 +213,14 @@ fence south_strip [list [list $core_margin $core_margin [expr {$die_width - $cor
 
 # The lower band of the north strip holds each slice's queue above its
 # partition, and the upper band the units between the pins and the queues.
-set north_x0 [expr {$core_margin + $side_column}]
-set north_x1 [expr {$die_width - $core_margin - $side_column}]
+set north_x0 [slice_x 0]
+set north_x1 [expr {[slice_x 3] + $slice_width}]
 set band_top [expr {$slice_top + $queue_band}]
 set stem_x0 [expr {[slice_x 1] + $slice_width}]
 set stem_x1 [slice_x 2]
 for {set k 0} {$k < 4} {incr k} {
-  set x0 [expr {max($north_x0, [slice_x $k] - $channel_width / 2)}]
-  set x1 [expr {min($north_x1, [slice_x $k] + $slice_width + $channel_width / 2)}]
+  set x0 [expr {[slice_x $k] - $channel_width / 2}]
+  set x1 [expr {[slice_x $k] + $slice_width + $channel_width / 2}]
   set x0 [expr {$k == 2 ? $stem_x1 : $x0}]
   set x1 [expr {$k == 1 ? $stem_x0 : $x1}]
   fence queue$k [list [list $x0 $slice_top $x1 $band_top]] $members(queue$k)
@@ -246,5 +247,5 @@ fence north_strip [list [list $north_x0 $band_top $merge_x0 $core_top] \
 for {set k 0} {$k < 3} {incr k} {
   soft_blockage [expr {[slice_x $k] + $slice_width}] $slice_y [slice_x [expr {$k + 1}]] $slice_top
 }
-soft_blockage $west_edge $slice_y [slice_x 0] [expr {$bank_y - 1.08}]
-soft_blockage [expr {[slice_x 3] + $slice_width}] $slice_y $east_edge [expr {$bank_y - 1.08}]
+soft_blockage $west_edge $slice_y [slice_x 0] $slice_top
+soft_blockage [expr {[slice_x 3] + $slice_width}] $slice_y $east_edge $slice_top

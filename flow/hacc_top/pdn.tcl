@@ -9,10 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #
 # M8 and M9 carry the current from the bumps across the die. Their straps
 # repeat every 5.556 um, 18 to the 100 um between two bumps of one net in a
-# row, and the offset puts each bump column (from 61.1 um, the bump script)
+# row, and the offsets put each bump row and column (floorplan.tcl)
 # halfway between a VDD and a VSS strap, so every pad of either net spans
-# three straps of its own. At 1.7 um they are as wide as the 1 um spacing
-# of wide M8 and M9 allows.
+# three straps of its own. An M9 offset of 1.991 um serves a bump column at
+# 61.1 um, and other columns shift it by the same amount. At 1.7 um the
+# straps are as wide as the 1 um spacing of wide M8 and M9 allows.
+source [file join [file dirname [info script]] floorplan.tcl]
+set strap_pitch 5.556
+set m9_offset [expr {fmod(1.991 + $bump_origin_x - 61.1 + 100 * $strap_pitch, $strap_pitch)}]
 # M7 and M6 step the current down to the M5 straps of the strips and to the
 # partitions' own M5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -25,9 +29,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # rails and straps add well under 1 mV of drop.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.54
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.078 -pitch 5.556 -offset 4.783
-add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.078 -pitch 5.556 -offset 1.991
+# M7 repeats 32 times over the distance from one partition to the next
+# (2.682 um), with the partitions' west edges midway between a VDD and a
+# VSS strap, which leaves their east edges 0.55 um from the nearest strap.
+# At a pitch of 2.7 um a VSS strap stood centred on the west edge of
+# u_slice1, and the vias that the core's grid and the partition's grid
+# both put on it broke the V6 cut spacing in 128 places.
+set m7_pitch [expr {round(1000 * ([slice_x 1] - [slice_x 0]) / 32.0) / 1000.0}]
+set m7_offset [expr {fmod([slice_x 0] - $m7_pitch / 4 - $core_margin + 100 * $m7_pitch, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] \
+  -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.078 -pitch $strap_pitch -offset 4.783
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.078 -pitch $strap_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

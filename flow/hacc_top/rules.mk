@@ -49,16 +49,57 @@ TOP_SLICE_VIEWS = $(SLICE_VIEWS)/hacc_slice.lef $(SLICE_VIEWS)/hacc_slice_slow.l
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(filter-out $(TOP_SLICE_VIEWS),$(TOP_MACRO_LIBS)) \
   $(TOP_ROOT)/tools/synth_top.tcl
 
-$(TOP_BUILD)/stamps/synth.sum: $(TOP_SYNTH_INPUTS) top-always | $(TOP_SLICE_VIEWS)
+# Synthesis runs twice. The first netlist only serves the floorplan steps of
+# the flow, whose die, pins, macros and unit fences the second synthesis
+# reads, so that paths over the long wires of the north strip and from the
+# outer partitions get faster logic. Without the floorplan the drain
+# merge's score compare came out as a ripple of 25 gates, which missed by
+# up to 149 ps at global route once the wires from the outer partitions
+# were in.
+top_synthesize = TOP_THREADS=$(TOP_SYNTH_THREADS) TOP_RTL="$(TOP_RTL)" TOP_INCLUDE="$(TOP_ROOT)/rtl" \
+	TOP_SDC=$(TOP_SDC) TOP_CELL_LIBS="$(TOP_CELL_LIBS)" TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	TOP_DONT_USE="$(TOP_DONT_USE)" TOP_NETLIST=$(TOP_BUILD)/$(1)/synth.v \
+	TOP_REPORTS=$(TOP_BUILD)/$(1) TOP_FLOORPLAN_DEF=$(2) TOP_LEFS="$(TOP_SYNTH_LEFS)" \
+	$(call TOP_SYNTH_COMMAND,$(1)) > $(TOP_BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/$(1)/synth.log; exit 1)
+
+TOP_SYNTH_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/hacc_slice.lef
+
+$(TOP_BUILD)/stamps/synth_first.sum: $(TOP_SYNTH_INPUTS) top-always | $(TOP_SLICE_VIEWS)
 	$(call top_stamp,$(TOP_CELL_LIBS) $(TOP_DONT_USE),$(SLICE_VIEWS)/hacc_slice_slow.lib)
+
+$(TOP_BUILD)/synth_first.v: $(TOP_BUILD)/stamps/synth_first.sum
+	@mkdir -p $(TOP_BUILD)/synth_first
+	$(call top_synthesize,synth_first,)
+	cp $(TOP_BUILD)/synth_first/synth.v $@
+
+# floorplan of the first netlist: outline, pins, grid-free macros and fences
+TOP_FLOORPLAN_WORK = $(TOP_BUILD)/floorplan_work
+TOP_FLOORPLAN_RESULTS = $(TOP_FLOORPLAN_WORK)/results/asap7/hacc_top/base
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pin_order.cfg macro_place.tcl \
+  scan_swap.tcl write_floorplan.tcl config.mk)
+
+$(TOP_BUILD)/stamps/floorplan.sum: $(TOP_BUILD)/synth_first.v $(TOP_SDC) $(TOP_FLOORPLAN_HOOKS) top-always
+	$(call top_stamp,$(FLOW_HOME),$(TOP_SLICE_VIEWS))
+
+$(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/stamps/floorplan.sum
+	rm -rf $(TOP_FLOORPLAN_WORK)
+	mkdir -p $(TOP_FLOORPLAN_RESULTS) $(TOP_WORK)
+	cp $(TOP_BUILD)/synth_first.v $(TOP_FLOORPLAN_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_FLOORPLAN_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW_MAKE) WORK_HOME=$(TOP_FLOORPLAN_WORK) SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth_first.v \
+	  -o $(TOP_FLOORPLAN_RESULTS)/1_2_yosys.v -o $(TOP_FLOORPLAN_RESULTS)/1_2_yosys.sdc \
+	  do-1_synth do-2_1_floorplan do-2_2_floorplan_macro
+	$(TOP_FLOW_MAKE) WORK_HOME=$(TOP_FLOORPLAN_WORK) RUN_SCRIPT=$(TOP_FLOW)/write_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=2_2_write_floorplan TOP_FLOORPLAN_DEF=$@ run
+
+$(TOP_BUILD)/stamps/synth.sum: $(TOP_SYNTH_INPUTS) $(TOP_BUILD)/floorplan.def top-always | $(TOP_SLICE_VIEWS)
+	$(call top_stamp,$(TOP_CELL_LIBS) $(TOP_DONT_USE),$(SLICE_VIEWS)/hacc_slice_slow.lib $(TOP_SYNTH_LEFS))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth.sum
 	@mkdir -p $(TOP_BUILD)/synth
-	TOP_THREADS=$(TOP_SYNTH_THREADS) TOP_RTL="$(TOP_RTL)" TOP_INCLUDE="$(TOP_ROOT)/rtl" \
-	TOP_SDC=$(TOP_SDC) TOP_CELL_LIBS="$(TOP_CELL_LIBS)" TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
-	TOP_DONT_USE="$(TOP_DONT_USE)" TOP_NETLIST=$(TOP_BUILD)/synth/synth.v \
-	TOP_REPORTS=$(TOP_BUILD)/synth \
-	$(TOP_SYNTH_COMMAND) > $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth/synth.log; exit 1)
+	$(call top_synthesize,synth,$(TOP_BUILD)/floorplan.def)
 	cp $(TOP_BUILD)/synth/synth.v $@
 
 .PHONY: top-synth
