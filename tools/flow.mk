@@ -4,8 +4,10 @@ GATESYN ?= gatesyn
 ifndef LAYPNR
 LAYPNR := $(shell command -v laypnr)
 endif
+# Results repeat exactly only at the same thread counts: the partition's
+# layout is built and signed off at 4.
 SYNTH_THREADS ?= 4
-LAYOUT_THREADS ?= 8
+LAYOUT_THREADS ?= 4
 
 # synthesis of the slice: $(1) netlist, $(2) folder of reports and log
 define synthesize_slice
