@@ -7,7 +7,9 @@ include $(TOP_ROOT)/tools/top.mk
 TOP_BUILD ?= $(TOP_ROOT)/build/hacc_top
 TOP_WORK ?= $(TOP_BUILD)/work
 TOP_THREADS ?= 8
-TOP_SYNTH_THREADS ?= 4
+# The top's netlist and layout are built and signed off at 8 threads, and
+# repeat exactly only at that count.
+TOP_SYNTH_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
