@@ -367,3 +367,38 @@ $(SHIFT_VCD): $(NETSIM)/cells.f $(SHIFT_IR)/hacc_slice_final.v $(SHIFT_IR)/hacc_
 	  +chains=$(SHIFT_IR)/top_chains.txt +vcd=$@ +frames=$(SHIFT_FRAMES),$(SHIFT_IR)/shift_activity.log,all 40 chains shift)
 	@grep 'hacc_top activity:' $(SHIFT_IR)/shift_activity.log
 	@test -s $@ || { echo "no activity written to $@"; exit 1; }
+
+# Window of the shift workload in the power configurations
+# The bench marks no point of its test mode run, so the configurations give
+# the shift window in ns. The bench runs on the RTL with the workload's
+# plusargs and a probe that must find test_mode and scan_en high, and rst_n
+# released, throughout each configuration's window.
+SHIFT_CONFIGS := signoff/hacc_slice_shift.toml signoff/hacc_top_shift.toml
+SHIFT_WINDOW_FILES = -I rtl $(NETSIM_MODELS) $(NETSIM_RTL) model/hacc_model.sv tb/hacc_tb_pkg.sv tb/hacc_tb.sv \
+  tests/cases/ir/shift_window_probe.sv
+
+# settings of one configuration into shell variables: $(1) configuration
+shift_window_settings = from=$$(sed -n 's/^from_ns = //p' $(1)); to=$$(sed -n 's/^to_ns = //p' $(1)); \
+  workload=$$(sed -n 's/^workload = "\(.*\)"$$/\1/p' $(1)); \
+  test -n "$$from" && test -n "$$to" && test -n "$$workload" || { echo "no shift window in $(1)"; exit 1; }
+
+.PHONY: shift-window shift-window-negative
+shift-window: $(NETSIM)/cells.f $(SHIFT_CONFIGS) tests/cases/ir/shift_window_probe.sv
+	@for config in $(SHIFT_CONFIGS); do \
+	  $(call shift_window_settings,$$config); \
+	  echo "$$config: $$workload, $$from to $$to ns"; \
+	  ( $(call netsim_run,shift_window_probe,$(SHIFT_WINDOW_FILES),+$$workload +window_from_ns=$$from +window_to_ns=$$to,\
+	    $(NETSIM)/shift_window_$$(basename $$config .toml).log,shift window: scan shift) ) || exit 1; \
+	  grep -h '^shift window:' $(NETSIM)/shift_window_$$(basename $$config .toml).log; \
+	done
+
+# The probe must fail on the window moved 300 ns later, past the shift.
+shift-window-negative: $(NETSIM)/cells.f $(SHIFT_CONFIGS) tests/cases/ir/shift_window_probe.sv
+	@mkdir -p $(NETSIM)/negative
+	@$(call shift_window_settings,signoff/hacc_top_shift.toml); \
+	if ( $(call netsim_run,shift_window_probe,$(SHIFT_WINDOW_FILES),\
+	  +$$workload +window_from_ns=$$((from + 300)) +window_to_ns=$$((to + 300)),\
+	  $(NETSIM)/negative/shift_window_late.log,shift window: scan shift) ); then \
+	  echo "the shift window check passed a window after the shift"; exit 1; fi
+	@grep -q 'shift window: FAIL' $(NETSIM)/negative/shift_window_late.log
+	@echo "the shift window check failed the late window, as it must"
