@@ -31,7 +31,8 @@ proc leaf_name {name} {
 # fanout, wire length) count with the setup repair. The setup repair also
 # rebuilds cones of logic under the name remap. The tree builder buffers
 # the select of each copy that it makes of a clock mux or gate
-# (clkgate_enable), and those count with the clock tree.
+# (clkgate_enable), and those count with the clock tree, as do the delay
+# cells in front of the partitions' phases (phase_delay_).
 set ::inserted_prefixes {
   clkgate_enable clock
   input        port
@@ -58,6 +59,9 @@ proc inserted_origin {name} {
   }
   if {[regexp {^clkbuf_} $leaf]} {
     return {clock clkbuf}
+  }
+  if {[regexp {^phase_delay_[0-9]+_[0-9]+$} $leaf]} {
+    return {clock phase_delay}
   }
   if {[regexp {^([a-z_]+?)[0-9]+$} $leaf -> prefix] && [dict exists $::inserted_prefixes $prefix]} {
     return [list [dict get $::inserted_prefixes $prefix] $prefix]

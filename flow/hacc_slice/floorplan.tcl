@@ -2,14 +2,11 @@
 
 # Outline
 #
-# The eight banks stand in four columns of two, in two halves side by side.
-# Each half has a column on either side of a middle where the compare logic
-# sits, with both columns' pins facing it. The inner columns of the halves
-# stand back to back, and the wires from one half to the other (the posting
-# under compare, the write and bypass registers, the hit score and the slot
-# flags, about 260) pass north of the banks. Two banks of 33.6 um make
-# 67.2 um, and a north strip of 8.1 um holds the port registers and those
-# wires, so the core is 279 rows or 75.33 um tall.
+# The eight banks stand in four columns of two (macro_place.tcl). The banks
+# block M1 to M4, so east-west wires pass a column only through the waist
+# of 8.1 um between the bank rows or the north strip of 8.1 um above them.
+# Two banks and the waist make 75.3 um, and with the north strip the core
+# is 309 rows or 83.43 um tall.
 #
 # One row of eight columns would leave four pin channels of 2 to 4 um, where
 # each needs about 6 um of M3 and M5 for two banks' 213 wires.
@@ -18,12 +15,12 @@
 # together. The routed partition of the earlier outline used 3,051 um2 of
 # its core (cells, taps and the eight banks of 8.36 x 33.6 um):
 #
-#   core area  = 3,051 / 0.52 = 5,867 um2
-#   core width = 5,867 / 75.33 = 77.9 um, taken as 1,443 sites (77.922 um)
-#   middles    = (77.922 - 4 x 8.36) / 2 = 22.24 um each
+#   core area  = 3,051 / 0.51 = 5,982 um2
+#   core width = 5,982 / 83.43 = 71.7 um, taken as 1,328 sites (71.712 um)
+#   spine      = 71.712 - 4 x 8.36 - 2 x 8.64 = 20.99 um
 #
-# A margin of 1.08 um (four rows) on every side gives the die, 80.082 x
-# 77.49 um (6,206 um2).
+# A margin of 1.08 um (four rows) on every side gives the die, 73.872 x
+# 85.59 um (6,323 um2).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

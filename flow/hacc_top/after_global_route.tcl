@@ -21,3 +21,37 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Hold in the test modes
+#
+# The tree builder copies each domain's clock mux near its loads, and a
+# phase reaches the copies over repair buffers of its own, so in shift and
+# capture the registers behind two copies of one mux see their phase up to
+# 50 ps apart, which the flow's constraints, on clk alone, do not time. The
+# phases are created here as the test modes' constraints create them, beside
+# clk, with test_mode free, so that one more pass of hold repair sees both
+# the phases' hold and clk's setup. A pass with the shift mode's
+# constraints alone added 1,151 buffers and left func setup 10.6 ps short
+# at sign-off. The constraints of this session are not kept: the steps
+# after it start again from those of the tree.
+set test_sdc [open $::env(TOP_TEST_SDC)]
+foreach line [split [read $test_sdc] \n] {
+  if {[string match create_generated_clock* $line]} {
+    eval $line
+  }
+}
+close $test_sdc
+set phases [get_clocks scan_phase*]
+set_false_path -from [get_clocks clk] -to $phases
+set_false_path -from $phases -to [get_clocks clk]
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+repair_hold_with_delay_cells
+adopt_fenced_cells [$block getInsts]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

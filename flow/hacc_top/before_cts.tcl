@@ -45,6 +45,40 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 19 "[llength $::spill_clock_pins] spill bank clock pins taken off the clock net"
 
+# Shift phases
+#
+# The top's domain takes phase 0 through its tree of about 5,600 registers,
+# and each partition its phase through the partition's own shorter tree,
+# so phase 0 reached its last flop up to 500 ps after its edge at SS while
+# phase 1 reached its first about 440 ps after, and their gap came to
+# 1.53 ns of the 2 ns. Three delay cells in front of each partition's clock
+# mux (about 75 ps each at SS and 35 at FF) move phases 1 to 4 later
+# together, which widens the gap from phase 0 to 1 and narrows the one
+# from phase 4 back to phase 0 by as much. The cells only carry the phases,
+# so the core clock does not see them.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+for {set k 0} {$k < 4} {incr k} {
+  set mux [$block findInst u_test/u_clk_mux_slice$k/u_mux]
+  if {$mux eq "NULL"} {
+    utl::error FLW 24 "clock mux u_test/u_clk_mux_slice$k/u_mux not found"
+  }
+  set phase_pin [$mux findITerm B1]
+  set net [$phase_pin getNet]
+  lassign [$mux getLocation] x y
+  $phase_pin disconnect
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set cell [odb::dbInst_create $block $delay_master "phase_delay_${k}_$stage"]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "phase_delayed_${k}_$stage"]
+    [$cell findITerm Y] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+  }
+  $phase_pin connect $net
+}
+utl::info FLW 25 "three delay cells in front of each partition's phase"
+
 # Registers behind one clock gate
 #
 # Timing-driven placement can pull single registers of a gated group far
@@ -98,6 +132,4 @@ foreach gate [$block getInsts] {
   }
 }
 utl::info FLW 17 "$moved registers moved back to the other registers of their clock gate"
-if {$moved > 0} {
-  detailed_placement
-}
+detailed_placement

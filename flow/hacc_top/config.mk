@@ -75,10 +75,12 @@ export SKIP_REPORT_METRICS = 1
 # the tree builder spent 550 ps of skew on the through-bus and the drain.
 # LVT buffers cut the slow corner's latency from about 540 to 350 ps, and
 # with it the 10% spread of early and late derates that input ports, with
-# no minimum delay, must make up in hold. Clock gates may be copied: the
-# configuration's row gates each drove registers across the strip, and
-# their subtrees came up to 150 ps later than the ungated registers.
-export CTS_ARGS = -max_skew 30 -clone_clock_gates -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+# no minimum delay, must make up in hold. On the wider die the tree
+# builder copies each domain's clock mux once, near its loads, and the test
+# modes' constraints create each phase on the copies' test inputs as well.
+# With copies barred, the gated registers of the crossbar and the hash came
+# up to 230 ps after the registers that feed them.
+export CTS_ARGS = -max_skew 30 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/before_cts.tcl

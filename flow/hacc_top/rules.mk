@@ -117,6 +117,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/hacc_top/base
 TOP_FLOW_MAKE = $(MAKE) -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
   TOP_BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) TOP_FLOW_SDC=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
+  TOP_TEST_SDC=$(TOP_ROOT)/constraints/hacc_top_test.sdc \
   NUM_CORES=$(TOP_THREADS) $(TOP_FLOW_TOOLS)
 
 $(TOP_BUILD)/stamps/place.sum: $(TOP_PLACE_INPUTS) top-always
@@ -185,6 +186,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/hacc_top/base
 
 $(TOP_BUILD)/stamps/groute.sum: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/after_global_route.tcl \
+  $(TOP_ROOT)/constraints/hacc_top_test.sdc \
   $(TOP_FLOW)/groute_report.tcl $(TOP_FUNC_SDC) \
   $(TOP_FLOW)/congestion_map.py top-always
 	$(call top_stamp,)

@@ -250,13 +250,19 @@ proc handoff::is_generated {clock_name} {
 # The timer still traces a generated clock's source latency for an output
 # delay given with -source_latency_included, and credits its spread (late
 # less early) as reconvergence pessimism, which the reference's latency
-# already holds. Output delays on such a clock take the spread in again.
+# already holds. Output delays on such a clock take the spread in again,
+# the largest over the clock's sources where the tree builder copied its
+# mux.
 proc handoff::source_spread {clock_name edge} {
   if {![is_generated $clock_name]} {
     return 0.0
   }
-  set source [get_full_name [get_property [get_clocks $clock_name] sources]]
-  return [expr {[latency $clock_name $source $edge max] - [latency $clock_name $source $edge min]}]
+  set spread 0.0
+  foreach pin [get_property [get_clocks $clock_name] sources] {
+    set source [get_full_name $pin]
+    set spread [expr {max($spread, [latency $clock_name $source $edge max] - [latency $clock_name $source $edge min])}]
+  }
+  return $spread
 }
 
 # Ports in a list, with every whole bus as name[*]
