@@ -42,6 +42,10 @@ help:
 	@echo "make buffer-causes  buffers and inverters of the routed levels by cause"
 	@echo "make hold-classes   endpoints of the hold buffers by class, and the worst 20"
 	@echo "make shift-ir       IR drop of both levels at 1.25 times the shift workload"
+	@echo "make shift-signoff  power and IR checks of the sign-off command at the shift"
+	@echo "                    workload, on both levels"
+	@echo "make timing-reports slack, worst paths and clocks of both levels by mode and"
+	@echo "                    corner, from the sign-off runs in build/signoff"
 	@echo "make signoff        everything from the committed files, the sign-off command"
 	@echo "                    on both levels and the project's own checks"
 
@@ -306,12 +310,14 @@ include flow/handoff.mk
 include flow/checks/ir.mk
 include flow/checks/final_checks.mk
 include flow/checks/buffers.mk
+include flow/checks/timing_reports.mk
 
 # Sign-off of both levels from the committed files. Every level is built to
 # GDS and hand-off views, the sign-off command judges the partition and then
 # the top, and the project's own checks run on the final layouts. Every step
 # runs even after another failed; the summary ends with one verdict line.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 FINAL_NETSIM := NETSIM=$(BUILD)/netsim_final NETSIM_SLICE_DB=$(SLICE)/final.odb \
   NETSIM_TOP_DB=$(BUILD)/hacc_top/final.odb
@@ -320,7 +326,7 @@ FINAL_NETSIM := NETSIM=$(BUILD)/netsim_final NETSIM_SLICE_DB=$(SLICE)/final.odb 
 signoff_step = echo "== $(1)"; \
   if ( $(2) ); then echo "PASS  $(1)" >> $(SIGNOFF_SUMMARY); \
   else echo "FAIL  $(1)" >> $(SIGNOFF_SUMMARY); fi
-signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff_$(1).log; \
+signoff_level = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff_$(1).log; \
   tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS'
 
 .PHONY: signoff
@@ -331,7 +337,9 @@ signoff:
 	@$(call signoff_step,sign-off of hacc_top,$(call signoff_level,hacc_top))
 	@$(call signoff_step,hand-off views,$(MAKE) handoff-check)
 	@$(call signoff_step,flat timing and final floorplan,$(MAKE) -k final-checks)
+	@$(call signoff_step,timing reports by mode and corner,$(MAKE) timing-reports)
 	@$(call signoff_step,IR at the shift workload,$(MAKE) shift-ir)
+	@$(call signoff_step,sign-off power and IR at the shift workload,$(MAKE) shift-signoff)
 	@$(call signoff_step,scan shift of the final netlists,$(MAKE) slice-scan-sim top-scan-sim $(FINAL_NETSIM))
 	@$(call signoff_step,four-state reset of the final netlists,$(MAKE) reset-sim $(FINAL_NETSIM))
 	@$(call signoff_step,capture of the final netlists,$(MAKE) slice-capture-sim top-capture-sim $(FINAL_NETSIM))

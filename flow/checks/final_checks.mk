@@ -58,7 +58,7 @@ final_timing = TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC='$(3)' TIMING_REPO
   && { ! grep 'not found' $(4) || { echo "FAIL constraints: a name in them matches nothing"; exit 1; }; }
 
 FINAL_TIMING_INPUTS = $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST) flow/checks/flat_timing.tcl \
-  $(wildcard constraints/hacc_top_*.sdc) $(FINAL_CHECKS_MK)
+  flow/checks/timing_listing.tcl $(wildcard constraints/hacc_top_*.sdc) $(FINAL_CHECKS_MK)
 
 define flat_timing_rule
 $(FINAL_TIMING)/$(1)_$(2).ok: $(FINAL_TIMING_INPUTS) $(FINAL_TOP_SPEF_$(2)) $(FINAL_SLICE_SPEF_$(2))
@@ -72,7 +72,7 @@ $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),\
   $(eval $(call flat_timing_rule,$(mode),$(corner)))))
 
 flat-timing: $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(FINAL_TIMING)/$(mode)_$(corner).ok))
-	@grep -h '^slack' $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(FINAL_TIMING)/$(mode)_$(corner).rpt))
+	@grep -h '^\(slack\|totals\)' $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(FINAL_TIMING)/$(mode)_$(corner).rpt))
 
 # The clock of the core is cut to 500 ps and the hold margin raised to
 # 400 ps in one copy of the constraints, another names a port that does not

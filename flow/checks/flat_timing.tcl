@@ -1,6 +1,7 @@
 # Flat timing of hacc_top with its partitions, one mode at one corner
 
 source [file join [file dirname [info script]] check_env.tcl]
+source [file join [file dirname [info script]] timing_listing.tcl]
 
 set mode [need_env TIMING_MODE]
 set corner [need_env TIMING_CORNER]
@@ -146,14 +147,16 @@ if {![string is double -strict $setup] || ![string is double -strict $hold] || a
 result [expr {$setup >= 0}] setup/$mode/$corner [format "worst %.1f ps, total %.1f ps" $setup $setup_tns]
 result [expr {$hold >= 0}] hold/$mode/$corner [format "worst %.1f ps, total %.1f ps" $hold $hold_tns]
 
+lassign [slack_totals max] - - setup_violating
+lassign [slack_totals min] - - hold_violating
 set file [open $report w]
 puts $file [format "slack %-8s %-5s setup %8.1f  tns %9.1f  hold %8.1f  tns %9.1f  (ps)" \
   $mode $corner $setup $setup_tns $hold $hold_tns]
+puts $file [format "totals %-7s %-5s violating endpoints: setup %d, hold %d" $mode $corner $setup_violating $hold_violating]
+puts $file ""
 close $file
-report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $report
-report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report
-report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $report
-report_checks -path_delay min -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $report
+write_worst_paths max 10 $report
+write_worst_paths min 10 $report
 
 # Clock arrival of each phase at its flops, for the separation check, as
 # latency after the phase's own edge. Macro clock pins are left out.

@@ -105,3 +105,35 @@ shift-ir-negative: $(SHIFT_IR)/levels.done flow/checks/shift_ir_report.tcl
 	@grep '^FAIL shift IR' $(SHIFT_IR)/negative/shift_ir.rpt
 	@test "$$(grep -c '^FAIL shift IR' $(SHIFT_IR)/negative/shift_ir.rpt)" = 2
 	@echo "the shift IR check failed the top fed at one bump a rail, as it must"
+
+# Sign-off's power and IR checks at the shift workload
+#
+# The shift configurations run only these two checks, each level into its
+# own folder, once the bench is seen to shift throughout their window. The
+# top charges each partition with the power that it states under macro_mw,
+# which must agree with the partition's own shift run within 1%, so the
+# partition runs first.
+SHIFT_SIGNOFF ?= $(BUILD)/signoff
+SHIFT_SIGNOFF_JOBS ?= 3
+
+# $(1) partition run, $(2) top configuration
+shift_slice_power = python3 flow/checks/shift_slice_power.py $(1) $(2)
+
+.PHONY: shift-signoff shift-signoff-negative
+shift-signoff: shift-window
+	signoff run signoff/hacc_slice_shift.toml --only power,ir -j $(SHIFT_SIGNOFF_JOBS) \
+	  --out $(SHIFT_SIGNOFF)/hacc_slice_shift | tee $(BUILD)/signoff_hacc_slice_shift.log
+	@$(call shift_slice_power,$(SHIFT_SIGNOFF)/hacc_slice_shift/report.json,signoff/hacc_top_shift.toml)
+	signoff run signoff/hacc_top_shift.toml --only power,ir -j $(SHIFT_SIGNOFF_JOBS) \
+	  --out $(SHIFT_SIGNOFF)/hacc_top_shift | tee $(BUILD)/signoff_hacc_top_shift.log
+
+# The comparison must fail on a partition run whose power is 10% higher.
+shift-signoff-negative: $(SHIFT_SIGNOFF)/hacc_slice_shift/report.json flow/checks/shift_slice_power.py
+	@mkdir -p $(SHIFT_IR)/negative
+	python3 -c 'import json, sys; run = json.load(open(sys.argv[1])); run["figures"]["power_mw"] *= 1.1; \
+	  json.dump(run, open(sys.argv[2], "w"))' $< $(SHIFT_IR)/negative/slice_shift_report.json
+	@if $(call shift_slice_power,$(SHIFT_IR)/negative/slice_shift_report.json,signoff/hacc_top_shift.toml) \
+	  > $(SHIFT_IR)/negative/slice_shift_power.log; then \
+	  echo "the shift power comparison passed a partition run 10% off"; exit 1; fi
+	@grep '^FAIL shift power of hacc_slice' $(SHIFT_IR)/negative/slice_shift_power.log
+	@echo "the shift power comparison failed the partition run 10% off, as it must"
