@@ -383,9 +383,9 @@ one for done in the same ``tck`` cycle and report a pass on a failing macro.
 Floorplan
 ---------
 
-The die is a rectangle near 2.5:1 with its long side east to west, along the
+The die is a rectangle of 2.5:1 with its long side east to west, along the
 through-bus. The four partitions stand in one row from west to east, with
-plain channels of at most 12 um between them.
+plain channels of 11.952 um between them.
 
 .. list-table::
    :header-rows: 1
@@ -393,90 +393,115 @@ plain channels of at most 12 um between them.
    * - Region
      - Contents
    * - North strip
-     - each slice queue above its partition in the lower band; ingress, hash,
-       crossbar, configuration, drain and spill arbiters in the upper band,
-       drain and spill together under the ``cand_*`` pins; the reset
+     - each slice queue above its partition in the lower band; ingress,
+       hash, crossbar, configuration, drain and spill arbiters in the upper
+       band, drain and spill together under the ``cand_*`` pins; the reset
        synchronizers, the clock muxes, the MBIST sequencer and the spill
-       banks' MBIST engine
+       banks' MBIST engine; spill bank 0 at the west end and bank 1 at the
+       east end, with their pins towards the middle
    * - West and east columns
-     - spill bank 0 in the north-west and bank 1 in the north-east,
-       through-bus stage 1 along the west edge and stage 2 along the east edge
+     - through-bus stage 1 along the west edge and stage 2 along the east
+       edge, beside the bus's pins
    * - South strip
      - TAP, phase generator and the test pins
    * - Channels
      - repeaters for the through-bus
 
-In each partition the eight banks stand in two columns of four. The register
-file's pins are on its west edge, so the west column is mirrored and the pins
-of both columns face the compare logic in the middle. The input register and
-the queue interface sit along the partition's north edge, with the signal
-pins. Test pins are on its south edge.
+In each partition the eight banks stand in four columns of two, with a
+waist of 8.1 um between the two rows. The register file's pins are on its
+west edge. The two inner columns face a spine of 21 um in the middle of
+the partition, which holds the compare, add and select of their four banks
+and the logic that all eight slots share (the select, the write and bypass
+registers, the drain's beat multiplexers). The two outer columns face side
+channels of 8.64 um. The input register and the queue interface sit in a
+north strip of 8.1 um, with the signal pins. Test pins are on the south
+edge under the spine.
+
+The banks block M1 to M4 over their whole area and the partition routes on
+M1 to M5, so a wire from east to west can pass a bank column only through
+the waist or the north strip. With two columns facing each of two middles,
+the logic that all eight slots share had to reach one half across the
+other's banks, and 630 to 820 nets came to cross 510 to 550 tracks (the
+run record of the partition outline). With the spine, only the outer
+columns' slots cross, over the waist and the north strip.
 
 Partitions route on M1 to M5 and have their supply pins on M5. The top routes
 signals on M1 to M7, and the through-bus crosses the partitions on M6. M8 and
 M9 carry power alone. The bumps form an array at 50 um pitch with VDD and VSS
-alternating, which puts each rail's bumps 100 um apart along a row. Its
-columns start at 61.1 um, so that each partition's centre lies within
-9.4 um of the midpoint between a VDD and a VSS bump of the row through the
-partitions. The M8 and M9 straps repeat every 5.556 um (18 to 100 um), with
-each bump column halfway between a VDD and a VSS strap, so every pad spans
-three straps of its own net. Over the partitions M6 comes every 2.7 um a
-net, twice the density of the rest of the die, and M7 every 2.7 um
-everywhere, because a partition draws its 26 mW through thin M5 straps.
-For sign-off each bump is modelled as supply sources at four points along
-each M9 strap of its net under its pad. We take the pad as 16 um wide,
-which is an assumption until the package drawing gives it.
+alternating, which puts each rail's bumps 100 um apart along a row: eight
+columns centred on the die, from 15.03 um, and three rows from 25 um, 24
+bumps in all, 12 of them over the partitions. The M8 and M9 straps repeat
+every 5.556 um (18 to 100 um), with each bump column and row halfway
+between a VDD and a VSS strap, so every pad spans three straps of its own
+net. Over the partitions M6 comes every 2.7 um a net, twice the density of
+the rest of the die, and M7 every 2.682 um everywhere (1/32 of the
+partition pitch, so that no M7 strap stands on a partition's edge),
+because a partition draws its 26 mW through thin M5 straps. For sign-off each bump is modelled
+as supply sources at four points along each M9 strap of its net under its
+pad. We take the pad as 16 um wide, which is an assumption until the
+package drawing gives it.
 
 The core clock enters on the north edge. The top's tree delivers it to each
 partition's ``clk`` pin early by that partition's insertion delay, so
 registers on both sides of a partition boundary see about the same arrival.
 Bank clock pins are balanced early against the flops that drive the bank
 inputs, which absorbs the macros' 50 ps hold time without long chains of hold
-buffers. Their sixteen clock gates sit beside the banks' pins on a branch
-that leaves the trunk behind the tree's first buffer, three stages from the
-port where the flops are six.
+buffers. Each bank port has a clock gate beside the bank's pins, and the
+gates of a column hang on a branch buffer of their own at the partition's
+clock port, three stages from the port. The spill banks hang on ungated
+buffers of the top's tree two stages above its leaves.
 
 Sizes
 -----
 
-The plan's first cut assumed 21,000 cells a partition, which gave a
-partition of about 69 x 140 um. The first synthesis gave 4,260 cells, so
-the sizes were redone from its cell areas (see the run record of the first
-synthesis). The partition's core holds 605 um² of cells after synthesis,
-about 195 um² more for scan, repair, the clock tree and taps, and 2,247 um²
-of banks, 3,078 um² in all. At 52% utilization that is a core of 5,919 um².
-The bank columns set the core's height at 139.86 um, so the core is 42.12 um
-wide, and with margins the partition is 44.28 x 142.02 um.
+The partition's core holds 3,051 um2 of cells, taps and banks on the
+routed layout of the earlier outline, 2,247 um2 of it in the eight banks of
+8.36 x 33.6 um. At 52% utilization that is a core of 5,870 um2. Two banks
+and the waist make 75.3 um, and the north strip 8.1 um more, so the core is
+83.43 um tall (309 rows) and 71.712 um wide (1,328 sites): four bank
+columns of 8.36 um, two side channels of 8.64 um and a spine of 21 um. With
+margins of 1.08 um the partition is 73.872 x 85.59 um (6,323 um2).
 
-The north strip is set by its wires, not by its cells. About 1,100 wires
-run east to west along it (the crossbar to the queues, the slices' drain
-and spill pins to the middle, the configuration to every slice, the spill
-banks' ports), and a strip of 27 um offers only about 1,140 tracks on M2 to
-M7 once the supply straps are taken out. We therefore made it 54 um, with
-24.3 um for the queues and 29.7 um for the other units, and it is routed
-without overflow at global routing.
+The north strip of the top is set by its wires, not by its cells. About
+1,100 to 1,350 wires run east to west at every cut near the middle (the
+crossbar to the queues, the slices' drain and spill pins to the middle, the
+configuration to every slice, the spill banks' ports), whatever the die's
+width, and a strip of 27 um offered only about 1,140 tracks on M2 to M7
+once the supply straps were taken out. It is 54 um tall, with 24.3 um for
+the queues and 29.7 um for the other units.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the die height
-     - um
-   * - partition
-     - 142
+   * - Part of the die
+     - Height (um)
+     - Width (um)
+   * - partitions
+     - 85.59
+     - 4 x 73.872
+   * - channels
+     -
+     - 3 x 11.952
    * - north strip
      - 54
+     -
    * - south strip
-     - 8
+     - 8.1
+     -
+   * - side columns
+     -
+     - 2 x 22.194
    * - core margins
-     - about 4
+     - 2 x 2.16
+     - 2 x 2.16
    * - die
-     - 208.44
+     - 152.01
+     - 380.052
 
-At 2.5:1 the die is 521.1 um wide. The four partitions and three channels
-of 11.99 um span 213 um, so the west and east columns are about 150 um
-wide each and mostly empty. The top's logic fills only a small part of its
-area, which follows from the outline target, and the spare area carries
-decap.
+The height sets the width at 2.5:1, and the side columns take what the row
+of partitions leaves. Each holds one stage of the through-bus, 544 scan
+flops with their hold buffers, in a fence of 8.1 um along the edge. The die
+is 57,772 um2.
 
 Budgets
 -------
