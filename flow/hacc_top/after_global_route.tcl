@@ -11,16 +11,19 @@ source [file join [file dirname [info script]] hold_repair.tcl]
 set block [ord::get_db_block]
 estimate_parasitics -global_routing
 
-repair_hold_with_delay_cells
-adopt_fenced_cells [$block getInsts]
+# hold repair, then the new cells legalized and their nets routed
+proc repair_hold_and_route {} {
+  repair_hold_with_delay_cells
+  adopt_fenced_cells [[ord::get_db_block] getInsts]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
-# new cells legalized, and their nets routed
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+repair_hold_and_route
 
 # Hold in the test modes
 #
@@ -47,11 +50,4 @@ set_false_path -from $phases -to [get_clocks clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
-repair_hold_with_delay_cells
-adopt_fenced_cells [$block getInsts]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+repair_hold_and_route
