@@ -239,3 +239,53 @@ probe.
      - 
      - 
      - 
+   * - :doc:`slice_outline`, two halves of two bank columns
+     - before 64ef3f8
+     - hacc_slice
+     - global route
+     - +83 (placement)
+     - 
+     - 
+     - 10,124 tracks
+     - not routed
+     - 
+   * - :doc:`slice_outline`, central spine, waist 8.1 um
+     - 64ef3f8
+     - hacc_slice
+     - sign-off
+     - +86.1
+     - 0
+     - +16.3
+     - 44 tracks at global route
+     - 0
+     - 786
+   * - :doc:`top_outline`, new outline, synthesis as before
+     - before 674e1a2
+     - hacc_top
+     - global route
+     - -149
+     - -4,956
+     - 
+     - 1,346 gcell edges
+     - not routed
+     - 
+   * - :doc:`top_outline`, floorplan in synthesis, drain paths, M7 pitch
+     - 6e985d1
+     - hacc_top
+     - sign-off, slack only
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - :doc:`top_outline`, phases behind delay cells, hold pass with the phases
+     - 1772b4e
+     - hacc_top
+     - sign-off, slack, clocks and constraints
+     - +24.8
+     - 0
+     - +5.7
+     - 
+     - 0
+     - 
