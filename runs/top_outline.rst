@@ -128,3 +128,37 @@ step.
    * - WNS at global route (ps)
      - -21.7
      - -2.7
+
+Shift phases
+------------
+
+Each of phases 1 to 4 passes three delay cells in front of its
+partition's clock mux (about 75 ps each at SS), so that all four come
+later together: phase 0 runs through the top's tree of 5,600 registers,
+the others through the partitions' shorter trees, and the gap from phase 0
+to phase 1 had been the smallest (1.53 ns at SS on the earlier outline).
+
+The project's flat timing, whose timer credits no reconvergence through a
+generated clock's source, then found hold in shift 25.7 ps short at SS
+between registers behind the top's clock mux and its copy. Sign-off timed
+the same path at +34.1 ps: 73.7 ps of its clock path were common to launch
+and capture (the phase generator in the south strip, about 400 ps of
+repair buffers across the die, and the mux's select buffer), and sign-off
+credits their derates as reconvergence pessimism, where the flat timing
+credited 11.9 ps. Three attempts to close the difference failed:
+
+- The phase generator was moved to the north strip, under the clk port,
+  so that little of a phase's path would be common before the muxes. The
+  top's second synthesis then built the postings' path through the hash to
+  the ingress for a floorplan that had changed, and setup at global route
+  fell to -327 ps (TNS -17,873 ps). The move was taken back.
+- The flat timing was run in OpenSTA and in OpenROAD, whose reconvergence
+  credit is sign-off's. Read from the hand-off netlists, neither carried
+  the phase clocks past the clock muxes to the registers (8,115 pins
+  unclocked), so neither gives a figure.
+- The hold pass after global routing with the phases beside clk, in the
+  router's own timer, left -43.5 ps at global route on these paths, since
+  the same timer gives the same pessimism.
+
+The miss stays open in the project's flat timing, at -25.7 ps in shift at
+SS, with sign-off's hold in every mode and corner passing.
