@@ -331,7 +331,7 @@ signoff_level = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS
 
 .PHONY: signoff
 signoff:
-	$(MAKE) slice-final slice-views top-final handoff
+	$(MAKE) slice-place slice-final slice-views top-final handoff
 	@rm -f $(SIGNOFF_SUMMARY)
 	@$(call signoff_step,sign-off of hacc_slice,$(call signoff_level,hacc_slice))
 	@$(call signoff_step,sign-off of hacc_top,$(call signoff_level,hacc_top))

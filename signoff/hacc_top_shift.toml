@@ -5,8 +5,8 @@ include = "signoff/hacc_top.toml"
 [power]
 mode = "shift"
 workload = "test=test_mode +period_ns=10"
-from_ns = 4881
-to_ns = 5071
+from_ns = 5101
+to_ns = 5291
 
 # The top takes a partition's power from the partition's own sign-off run,
 # which is of the sustained workload, so each copy is charged here with the

@@ -82,10 +82,12 @@ $(BUFFERS)/hacc_slice_hold.ok: $(BUFFERS_SLICE_DB) $(SLICE_SDC) $(HOLD_CLASSES_S
 	@$(call final_result,$(BUFFERS)/hacc_slice_hold.log)
 	@touch $@
 
-$(BUFFERS)/hacc_top_hold.ok: $(BUFFERS_TOP_DB) constraints/hacc_top_flow.sdc $(HOLD_CLASSES_SCRIPTS)
+$(BUFFERS)/hacc_top_hold.ok: $(BUFFERS_TOP_DB) constraints/hacc_top_flow.sdc constraints/hacc_top_test.sdc \
+  $(HOLD_CLASSES_SCRIPTS)
 	@mkdir -p $(@D)
 	@rm -f $@
-	@$(call hold_classes,hacc_top,$(BUFFERS_TOP_DB),$(HOLD_TOP_LIBS),$(HOLD_TOP_SPEF),constraints/hacc_top_flow.sdc,$(BUFFERS)/hacc_top_hold.log)
+	@HOLD_PHASE_SDC=constraints/hacc_top_test.sdc \
+	  $(call hold_classes,hacc_top,$(BUFFERS_TOP_DB),$(HOLD_TOP_LIBS),$(HOLD_TOP_SPEF),constraints/hacc_top_flow.sdc,$(BUFFERS)/hacc_top_hold.log)
 	@cat $(BUFFERS)/hacc_top_hold.txt
 	@$(call final_result,$(BUFFERS)/hacc_top_hold.log)
 	@touch $@

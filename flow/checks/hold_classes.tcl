@@ -24,6 +24,21 @@ set spef [need_file [need_env HOLD_SPEF]]
 set ::clock_tree_built 1
 read_spef $spef
 read_sdc [need_file [need_env HOLD_SDC]]
+
+# The top's last hold pass also saw the test modes' phases beside clk, as
+# the test modes' constraints create them.
+if {[info exists ::env(HOLD_PHASE_SDC)] && $::env(HOLD_PHASE_SDC) ne ""} {
+  set phase_sdc [open [need_file $::env(HOLD_PHASE_SDC)]]
+  foreach line [split [read $phase_sdc] \n] {
+    if {[string match create_generated_clock* $line]} {
+      eval $line
+    }
+  }
+  close $phase_sdc
+  set phases [get_clocks scan_phase*]
+  set_false_path -from [get_clocks clk] -to $phases
+  set_false_path -from $phases -to [get_clocks clk]
+}
 set_propagated_clock [all_clocks]
 read_spef $spef
 
