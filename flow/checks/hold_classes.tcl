@@ -121,10 +121,12 @@ set unparsed {}
 set judged [dict create]
 dict for {name through} $served {
   set end [dict get $ends $name]
-  set path [find_timing_paths -to $end -through $through -path_delay min]
-  if {$path eq ""} {
+  set paths [find_timing_paths -to $end -through $through -path_delay min]
+  if {$paths eq ""} {
     continue
   }
+  # one path for each clock that reaches the end; the worst decides
+  set path [lindex [lsort -real -index 1 [lmap found $paths {list $found [get_property $found slack]}]] 0 0]
   dict set judged $name [list {*}[endpoint_class $end $path $through] \
     [get_property $path slack] [llength $through]]
 }
