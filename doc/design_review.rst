@@ -1,19 +1,23 @@
 Design review
 =============
 
-Before design work the plan was given, with the requirements alone, to
-reviewers who had no part in it. They worked concrete cases through it,
-recomputed its budgets and reported only faults they could show with a
-failing case. Rows R1 to R10 come from that review and rows S1 to S3 from a
-second review of the revised plan. Each fix is now part of the specification.
+Before design work the plan was read against the requirements alone, with
+concrete cases worked through it step by step: area and pin counts against
+the floorplan, timing budgets across the boundaries and corners, the clock
+and power plans, and the design's own hazards. Its budgets were recomputed,
+and only faults that could be shown with a failing case were kept. Rows R1
+to R10 come from that reading and rows S1 to S3 from a second reading of
+the revised plan. Rows F1 to F9 come from the same kind of reading of the
+outline that the die area goal asks for, once the first layouts had shown
+its cost. Each fix is now part of the specification.
 
 The last column says whether the covering test or run has passed. The
 testbench runs are named by their plusargs (``test=spill`` and so on), with
 the case inside the run in quotes where one is named. The bench results are
 from the sign-off bench check on the frozen RTL (commit 234df1f) with the
-bench of commit 665639d. The scan
-simulation ran on the final netlists, and sign-off's crossings and IR
-checks on the routed levels of commit a8e1e45.
+bench of commit 665639d. Rows R1 to S3 were closed on the layouts of
+commit a8e1e45; rows F1 to F9 on the release build of the new outline
+(runs/release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -146,13 +150,12 @@ checks on the routed levels of commit a8e1e45.
        (3% at 1.25 times). Bumps alternate VDD and VSS at 50 um pitch, and
        each bump is modelled by the points where the M9 straps pass under
        its pad.
-     - sign-off IR at both levels with the bump sources, and the project's
-       IR script for the shift workload
-     - passed: partition 0.13%, top 1.92% VDD and 1.97% VSS at the
-       sustained workload (after the register files' clock gates and the
-       top's grid and bump changes; the first top run read 7.00% and
-       9.94%); the shift workload (60.6 mW against 127.5 mW) passes the
-       project's IR script
+     - sign-off IR at both levels with the bump sources, at the sustained
+       workload and, in a configuration of its own, at the shift workload
+     - passed: on the new outline partition 0.09% VDD and 0.11% VSS, top
+       1.46% and 1.23% at the sustained workload (128.1 mW); the first top
+       run of the earlier outline read 7.00% and 9.94%, before the register
+       files' clock gates and the top's grid and bump changes
    * - S1
      - A posting of ID X reaches the probe limit while the spill output is
        still full, and the compare stage holds it. Later postings of X wait
@@ -187,10 +190,116 @@ checks on the routed levels of commit a8e1e45.
      - ``test=hazards``, ``test=random seed=1`` and ``test=random seed=2``
      - passed
 
+   * - F1
+     - The top on the earlier outline is 521.2 x 208.4 um (108,633 um2).
+       Two bank columns of four make the partition 142 um tall, the die
+       208 um tall, and 2.5:1 then makes it 521 um wide. The top's own
+       cells and spill banks fill about 7% of the area around the
+       partitions, half of its placed cells are buffers, and the
+       through-bus needs 3,808 repeaters over 521 um.
+     - high
+     - The partition is reshaped to four bank columns of two, 73.872 x
+       85.59 um, and the row of four spans a die of 380.052 x 152.01 um
+       (57,772 um2) at 2.5:1, with side columns of 22 um that hold the
+       through-bus stages.
+     - sign-off goals ``die_area_um2`` at both levels
+     - passed: goals at both levels (partition 6,323 um2, top 57,772 um2)
+   * - F2
+     - Eight bank columns in one row leave four pin channels of 2 to 4 um,
+       where each needs about 6 um of M3 and M5 for two banks' 213 wires.
+     - high
+     - Two rows of four columns, with a waist of 8.1 um between the rows.
+     - the partition's global route (run record of the partition outline)
+     - passed: 44 tracks over at global routing, detailed routing clean
+   * - F3
+     - Two columns facing each of two middles, the inner columns back to
+       back. The banks block M1 to M4, so the logic that all eight slots
+       share reaches the other half only over the north strip or a waist:
+       631 to 821 nets over 294 to 547 tracks in five trials, with and
+       without a spine between the halves and with each half's logic
+       fenced.
+     - high
+     - The inner columns face a spine of 21 um that holds their four
+       banks' slot logic and the shared logic, and the outer columns face
+       side channels of 8.64 um. Only the outer columns' slots cross.
+     - the partition's global route and sign-off of the partition
+     - passed: partition routed clean, SIGNOFF PASS (setup +86.1 ps, hold
+       +16.3 ps)
+   * - F4
+     - A spill bank beside the drain merge, 42 um tall in a strip of 54 um,
+       takes about half of the strip's east-west tracks at its cut, where
+       1,100 to 1,350 wires pass (about 600 tracks over before the tree).
+     - medium
+     - The spill banks stand at the west and east ends of the north strip,
+       where few of those wires pass, with their pins towards the middle.
+     - the top's global route
+     - passed: the top routes clean (412 gcell edges over at global route
+       before the tree's hold repair, none after detailed routing)
+   * - F5
+     - The spill banks met their 50 ps hold time at FF by 24 ps, only
+       through the long wires from the middle of the strip. With the banks
+       beside their logic or the wires shorter, hold needs chains of delay
+       cells at their inputs.
+     - medium
+     - Each spill bank hangs on an ungated buffer of the top's tree two
+       stages above the leaves, so it is clocked about two buffer delays
+       ahead of the registers that feed it.
+     - sign-off hold at FF, and the hold-buffer classes (no hold buffer at
+       a macro input)
+     - passed: no hold buffer at a macro input; sign-off hold passes in
+       every mode and corner
+   * - F6
+     - Over a partition of 85.6 um the through-bus's 544 wires share M6
+       with the partition grid's straps: 1,337 tracks, of which the straps
+       at 2.7 um take about a quarter.
+     - medium
+     - The bus keeps to M6 over the partitions, with repeaters only in the
+       channels (1,632 against 3,808), and the partition grid keeps its M6
+       pitch of 2.7 um, which leaves about 990 free tracks.
+     - the top's global route (M6 use)
+     - passed: M6 at 50% of its capacity at global route, detailed routing
+       clean
+   * - F7
+     - The top's flow constraints timed ``scan_en`` against ``clk`` at
+       1.25 ns, a path that no mode has (func holds it at 0, shift and
+       capture at constants), about 300 ps short into the partitions.
+       Repair spent cells on it and it hid real paths.
+     - medium
+     - ``scan_en`` stays untimed in the flow, as ``test_mode``, and free,
+       so that the shift paths keep their hold repair.
+     - the same netlist laid out with and without the old constraint
+       (run record of the top outline)
+     - passed: with scan_en untimed, 3,035 setup ends failing at placement
+       against 8,624, and 3,832 hold buffers against 6,066
+   * - F8
+     - Three figures passed by little: hold buffers at 7.85% of the top's
+       cell area against 8%, the first phase gap at SS at 1.53 ns against
+       1.5 ns, and the top's IR drop at 1.97% against 2.1%.
+     - medium
+     - Aims of 6%, 1.6 ns and 5% below each level's IR limit, met by the
+       causes: the spill banks' branch, the flow's ``scan_en``, the phase
+       trees and the grid.
+     - buffer and hold-class scripts, phase separation, sign-off IR
+     - partly: hold buffers 6.54% at the top (aim 6%, 4.74% partition, 5.87%
+       whole); smallest phase gap 1.645 ns at SS; IR 1.46% VDD and 1.23% VSS
+       at the top, 0.09% and 0.11% at the partition
+   * - F9
+     - With the row 331 um wide, the drain streams of the outer partitions
+       run up to 110 um to the drain merge. Synthesis, which saw about
+       100 ps there where global routing found 250 to 400 ps, built the
+       merge's 31-bit score compare as a ripple of a dozen gates, which
+       missed by 90 to 180 ps.
+     - high
+     - The top is synthesized twice, the second time with the floorplan of
+       the first, and with 250 ps less on paths from the partitions' drain
+       pins.
+     - sign-off setup of the top
+     - passed: top setup +24.8 ps at sign-off
+
 One smaller fault was fixed without a row. The die height in the first cut
 did not add up from its parts, and the specification now states the margins.
 
-The first review also recomputed the following and found no failing case:
+The first reading also recomputed the following and found no failing case:
 the one-cycle compare, add and select loop at the slow corner, the two-deep
 merge, the latency of 8 cycles against 10, the through-bus between its two
 stages, the port budgets, the pin counts per edge, the through-bus tracks on

@@ -376,15 +376,20 @@ above.
      - IR VSS (%)
      - Where measured
    * - sustained workload
-     -
-     -
-     -
+     - 128.1 (26.2 a partition)
+     - 1.55 (1.46 + 0.09)
+     - 1.34 (1.23 + 0.11)
      - sign-off power and IR of both levels
    * - shift workload
-     -
-     -
-     -
-     - the project's shift IR script on both final layouts
+     - 61.7 (13.6 a partition)
+     - 0.79 (0.75 + 0.04)
+     - 0.67 (0.63 + 0.04)
+     - sign-off power and IR of both levels at the shift workload
+       (``make shift-signoff``)
+
+The figures are those of the release build (runs/release.rst). Power and
+drop rest on the macros' typical views and the figures a macro given
+above, so they are estimates.
 
 Views
 -----

@@ -289,3 +289,23 @@ probe.
      - 
      - 0
      - 
+   * - :doc:`release`, release build of the new outline
+     - ead0edb (layout), dd22a1c (checks)
+     - both
+     - sign-off
+     - partition +86.1, top +24.8
+     - 0
+     - partition +16.3, top +5.7
+     - 
+     - 0
+     - partition 786, top 5,271
+   * - :doc:`buffers`, buffers by cause and hold classes
+     - ead0edb
+     - both
+     - final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
