@@ -15,71 +15,90 @@ five staggered shift phases).
 
 ![Placed top level](runs/hacc_top_placed.png)
 
-Both levels are routed to GDS and signed off. `make signoff` at commit
-4a15186 rebuilt both levels from the committed files and ended with `make
-signoff: PASS`: the sign-off command gives SIGNOFF PASS on the partition
-and on the top, with an empty pending list, and every project check on the
-final layouts passes (runs/signoff_hacc_slice.txt,
-runs/signoff_hacc_top.txt). The RTL is frozen at commit 234df1f
-(runs/rtl_freeze.rst).
+Release 1.0. Both levels were rebuilt from a clean checkout of commit
+ead0edb, whose layout inputs are those of the head, and signed off there
+(runs/release.rst). The release runs, `signoff run signoff/NAME.toml
+--release`, ended in SIGNOFF PASS on both levels: 29 checks on the
+partition and 31 on the top, every figure within the record of
+runs/signoff.csv. `make signoff` itself, run there first, ended FAIL: its
+sign-off steps were given `--release` and `--record` together, which the
+command refuses, so the runs were then made one at a time; and two of the
+project's own checks stay open, each listed below and in the pending list
+(the flat timing's hold in the test modes, and 0.064 ps in the hand-off
+constraints of the test modes). The RTL is frozen at commit 234df1f
+(runs/rtl_freeze.rst); excerpts of the sign-off reports are in
+runs/signoff_hacc_slice.txt and runs/signoff_hacc_top.txt.
 
 ## Targets and results
 
-Figures come from the sign-off runs with `--record` of the layouts built
-from commit a8e1e45 (runs/signoff.csv) and from the project's checks on
-those layouts; `make signoff` at commit 4a15186 built the same layouts and
-repeated every figure within the record check's 2%. runs/index.rst names
-each run.
-
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +66 ps, hold +8.9 ps; top: setup +61 ps, hold +5.5 ps (worst mode and corner, sign-off); flat across both levels: setup +52 ps, hold +6.3 ps | met |
+| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +86.1 ps, hold +16.3 ps; top: setup +24.8 ps, hold +5.7 ps (worst mode and corner, sign-off); flat across both levels: setup +20.0 ps, hold +1.3 ps in func; -25.7 ps at SS and -22.0 ps at FF in shift and capture, on paths that sign-off times positive | met at sign-off; the flat timing in the test modes is open |
 | Sustained rate at half occupancy | at least 3.0 postings a cycle | 3.269 (bench run test=workload) | met |
 | First-probe latency | at most 10 cycles | 8 cycles in each slice (bench assertion) | met in the bench |
-| Cells | about 21,000 a partition, 16,000 of the top's own | 5,811 logic cells a partition and 34,459 of the top's own, routed (4,332 and 18,113 after synthesis) | under the estimate; see the first synthesis record |
+| Cells | about 21,000 a partition, 16,000 of the top's own | 4,332 a partition and 18,337 of the top's own after synthesis; 6,001 and 37,858 logic cells routed | under the estimate; see the first synthesis record |
 | Macros | 34 | 34 (32 register files, 2 spill RAMs) | met |
-| Outline | near 2.5:1, long side east-west | 521.172 x 208.44 um (0.1086 mm2), 2.50:1; partition 44.28 x 142.02 um | met |
-| Partition utilization | 52% | 51.8% routed | met |
-| Channels between partitions | at most 12 um | 11.98 um | met |
+| Die area | at most 6,500 um2 a partition and 65,000 um2 the top (goals of the specification's limits) | partition 73.872 x 85.59 um (6,323 um2); top 380.052 x 152.01 um (57,772 um2) | met |
+| Outline | near 2.5:1, long side east-west | 2.50:1 | met |
+| Partition utilization | 52% | 51.5% routed | met |
+| Channels between partitions | at most 12 um | 11.952 um | met |
 | Pin edges | fabric north, through-bus west/east, test south | as specified (floorplan check, routed) | met |
 | Layers | partition M1 to M5, top M1 to M7, M8 and M9 power | no signal above M5 or M7 (routed) | met |
-| SLVT share | at most 35% of cells | partition 2.43%, top 0%, whole 0.98% | met |
-| Hold buffers | under 8% of cell area | partition 3.30%, top 7.85%, whole 6.07% | met; the top's margin is thin |
-| Static IR drop at the workload | 0.3% partition, 2.1% top | partition 0.13%; top 1.92% VDD, 1.97% VSS | met |
-| Static IR at 1.25 times the heavier workload, both levels | 3% a rail | sustained workload is heavier (127.5 mW against 60.6 mW in shift): (1.97% + 0.13%) x 1.25 = 2.6% by sign-off's figures | met |
-| Shift phases apart at the flops | at least 1.5 ns | 1.53 ns at SS (phase 0 to 1), 1.73 ns at FF | met |
+| SLVT share | at most 35% of cells | partition 3.10%, top 0%, whole 1.20% | met |
+| Hold buffers | under 8% of cell area (the project aims at 6%) | partition 4.74%, top 6.54% (7.85% before), whole 5.87% | met; the top 0.54 points over the aim (runs/buffers.rst) |
+| Static IR drop at the sustained workload | 0.3% partition, 2.1% top (the project aims 5% below each) | partition 0.09% VDD, 0.11% VSS; top 1.46% VDD, 1.23% VSS | met |
+| Static IR at 1.25 times the heavier workload, both levels | 3% a rail | the sustained workload is heavier (128.1 mW against 61.7 mW in shift): (1.46% + 0.11%) x 1.25 = 1.96% by sign-off's figures | met |
+| Static IR at the shift workload (sign-off's power and IR checks) | as above | partition 13.64 mW, 0.04% a rail; top 61.7 mW, 0.75% VDD and 0.63% VSS | met |
+| Shift phases apart at the flops | at least 1.5 ns (the project aims at 1.6 ns) | 1.645 ns at SS (phase 1 to 2), 1.819 ns at FF; 1.53 ns before | met |
 | Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain; all 40 flushed on the final netlists | met |
-| MBIST and TAP on the final netlist | every macro, IEEE 1149.1 | a stuck bit in each of the 34 macros reported through the TAP, IDCODE and BYPASS pass; one capture cycle of every flop matches the RTL (runs/test_logic.rst, layouts of 0e40cb0) | met |
-| Power at the workload | (not a limit) | 127.5 mW, 26.2 mW a partition | |
+| MBIST and TAP on the final netlist | every macro, IEEE 1149.1 | a stuck bit in each of the 34 macros reported through the TAP, IDCODE and BYPASS pass; one capture cycle of every flop matches the RTL | met |
+| Power at the sustained workload | (not a limit) | 128.1 mW, 26.2 mW a partition | |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 at both levels | met |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20, partition 27 of 30 and 18 of 20 | met |
 
 ## What is open
 
-- Five mutants at each level survive. None changes anything that the
-  specification fixes (drain order and timing, the spill arbiter's
-  fairness, a TAP capture one state early, bank reads in test mode, a line
-  that never holds one ID twice); runs/bench.rst gives each reason.
-- Hold buffers at the top come to 7.85% of its cell area against 8%, and the
-  first shift phase gap at SS to 1.53 ns against 1.5 ns: both are met with
-  little margin.
+- The project's flat timing across both levels reads hold in shift and
+  capture 25.7 ps short at SS and 22.0 ps at FF, on paths between
+  registers behind the top's clock mux and the copy of it that the tree
+  builder makes. Sign-off times the same paths positive (+34.1 ps on the
+  worst at SS): its timer credits the derates of the clock path that launch
+  and capture share through the phase generator as reconvergence
+  pessimism, and the router's timer, which the flat timing runs in, does
+  not. Three attempts did not close the gap (runs/top_outline.rst).
+- The hand-off constraints of the top in shift and capture write one
+  reconvergence spread for each phase clock, the larger of the clock
+  mux's two copies, so output delays on phase 0 differ from the source
+  constraints by up to 0.064 ps on 564 ports.
+- Hold buffers at the top come to 6.54% of its logic area against the
+  project's aim of 6% (limit 8%): the through-bus's 544 inputs, with no
+  minimum input delay, take 1,593 delay cells (runs/buffers.rst).
+- Two mutants at the top and the partition's listed ones survive. None
+  changes anything that the specification fixes; runs/bench.rst gives
+  each reason.
 - The register files and spill RAMs have typical Liberty views only, so
   paths through them, power and IR drop rest on those views with a 10%
   derate and the specification's 1.5 mW and 0.8 mW a macro: estimates. The
   bump pad is taken as 16 um wide until a package drawing gives it.
+- At the top, sign-off's power check charges each partition with the power
+  of the partition's own sign-off run, which is of the sustained workload.
+  For the shift workload the partition's shift power (13.64 mW, from the
+  partition's own shift run) is written into the top's shift configuration,
+  and `make shift-signoff` holds that figure to the partition's run within
+  1%.
 - The project's IR script reads its drop with the router's own analysis,
   which spreads a partition's current along its supply straps, and reads
   about half of sign-off's drop at the partitions; it reports its figures
   beside sign-off's and never stands in for sign-off's check.
-- The top's flow constraints leave scan_en free at 1.25 ns, where its path
-  into the partitions misses by about 300 ps; no sign-off mode times that
-  path at that period, and the test modes meet it.
 - The equivalence checks compare with scan_en, test_mode and scan_in at 0.
+- The tree builder copies each domain's clock mux near its loads. The test
+  modes' constraints create each phase on the copies too, and the flow
+  repairs hold once more with the phases beside clk, since a phase reaches
+  the copies over buffers of its own.
 - Both resets must be asserted at power-up, and rst_n must follow the fall
   of test_mode, since a reset in test mode leaves the tables as they were
   (doc/interface.rst, Resets).
-- The north strip grew from the plan's 18 um to 54 um to route, and the die
-  from about 425 x 170 um to 521.172 x 208.44 um.
+- Simulation of the final netlists is without timing.
 
 ## Layout of the repository
 
@@ -93,7 +112,7 @@ each run.
 | `flow/` | floorplan, grid, placement and scan scripts of each level, and the project's checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
 | `signoff/` | the specification's limits and the sign-off configurations |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run records and pictures |
 
 ## Building and checking
@@ -102,20 +121,26 @@ The tools come from the machine's image: the synthesis, layout, simulation
 and equivalence tools named in `tools/README.rst`, OpenROAD and
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA, Verilator, KLayout, and the
 sign-off command `signoff`, which is the project's sign-off and is needed
-to run it.
+to run it. Layouts repeat exactly only at the thread counts of the
+Makefiles (4 for the partition's layout, 8 for the top's synthesis and
+layout).
 
     make help          the targets
     make signoff       both levels from the committed files to GDS and views,
                        the sign-off command on both, and the project's checks
-    make handoff       GDS, LEF, Liberty, SPEF, netlists and SDC of both levels
+    make handoff       GDS, LEF, Liberty, SPEF, netlists, SDC and pin orders
     .ci/run            the checks of every landing
 
 `make signoff` ends with a summary and the line `make signoff: PASS` only
 when the sign-off command gives SIGNOFF PASS on both levels and every
 project check passes: the hand-off check, flat timing in every mode at SS
 and FF with the threshold mix, hold-buffer area, shift phase separation and
-the routed floorplan, IR drop at the shift workload, and the scan shift,
+the routed floorplan, the timing reports, IR drop at the shift workload by
+the project's script and by sign-off's own checks, and the scan shift,
 four-state reset, capture, MBIST and TAP simulations of the final netlists.
+`SIGNOFF_FLAGS=--release` applies the release bars, which compare every
+figure with runs/signoff.csv; the record itself is written by a run of its
+own, `signoff run signoff/NAME.toml --record`.
 
 `.ci/run` is the test command. It runs the bench, coverage and the mutants
 through `signoff run --only`, places the partition with the placement gate
