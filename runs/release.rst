@@ -9,7 +9,8 @@ flags together ("CI and releases compare figures with the record; write it
 in a run of your own"), so both sign-off steps failed at once, and the
 project's checks ran on the new layouts, so that run's own verdict was FAIL.
 The sign-off runs were then made by hand in the same checkout, after the checkout had been brought to commit
-dd22a1c, which changes the pending list, the shift window of the power
+dd22a1c (3e253fc for the partition's release run, which differs only in a
+project check), which changes the pending list, the shift window of the power
 configurations, two of the project's checks and the Makefile, but no
 input of the layouts.
 
