@@ -4,22 +4,8 @@
 create_clock -name scan_clk -period 2000 [get_ports scan_clk]
 create_clock -name tck -period 20000 [get_ports tck]
 
-# Each phase is high for one scan_clk period in five and rises one period
-# after the one before. It is created at the test input of its domain's clock
-# mux, so that the ring and the mux count into its latency. Phase 0 clocks the
-# top's own domain. The tree builder may copy a mux near its loads
-# (clone_N_u_test_u_clk_mux_..._u_mux), and a copy's test input is on the
-# same net, so the phase is created on every copy too; before the tree
-# there is none, and the pattern matches nothing.
-create_generated_clock -name scan_phase0 -source [get_ports scan_clk] -edges {1 3 11} [get_pins -quiet {u_test/u_clk_mux_top/u_mux/B1 clone_*_u_test_u_clk_mux_top_u_mux/B1}]
-# phase 1, for u_slice0
-create_generated_clock -name scan_phase1 -source [get_ports scan_clk] -edges {3 5 13} [get_pins -quiet {u_test/u_clk_mux_slice0/u_mux/B1 clone_*_u_test_u_clk_mux_slice0_u_mux/B1}]
-# phase 2, for u_slice1
-create_generated_clock -name scan_phase2 -source [get_ports scan_clk] -edges {5 7 15} [get_pins -quiet {u_test/u_clk_mux_slice1/u_mux/B1 clone_*_u_test_u_clk_mux_slice1_u_mux/B1}]
-# phase 3, for u_slice2
-create_generated_clock -name scan_phase3 -source [get_ports scan_clk] -edges {7 9 17} [get_pins -quiet {u_test/u_clk_mux_slice2/u_mux/B1 clone_*_u_test_u_clk_mux_slice2_u_mux/B1}]
-# phase 4, for u_slice3
-create_generated_clock -name scan_phase4 -source [get_ports scan_clk] -edges {9 11 19} [get_pins -quiet {u_test/u_clk_mux_slice3/u_mux/B1 clone_*_u_test_u_clk_mux_slice3_u_mux/B1}]
+# the five phases, created where they are generated
+source [file join [file dirname [info script]] hacc_top_phases.sdc]
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -82,11 +82,11 @@ $(BUFFERS)/hacc_slice_hold.ok: $(BUFFERS_SLICE_DB) $(SLICE_SDC) $(HOLD_CLASSES_S
 	@$(call final_result,$(BUFFERS)/hacc_slice_hold.log)
 	@touch $@
 
-$(BUFFERS)/hacc_top_hold.ok: $(BUFFERS_TOP_DB) constraints/hacc_top_flow.sdc constraints/hacc_top_test.sdc \
+$(BUFFERS)/hacc_top_hold.ok: $(BUFFERS_TOP_DB) constraints/hacc_top_flow.sdc constraints/hacc_top_phases.sdc \
   $(HOLD_CLASSES_SCRIPTS)
 	@mkdir -p $(@D)
 	@rm -f $@
-	@HOLD_PHASE_SDC=constraints/hacc_top_test.sdc \
+	@HOLD_PHASE_SDC=constraints/hacc_top_phases.sdc \
 	  $(call hold_classes,hacc_top,$(BUFFERS_TOP_DB),$(HOLD_TOP_LIBS),$(HOLD_TOP_SPEF),constraints/hacc_top_flow.sdc,$(BUFFERS)/hacc_top_hold.log)
 	@cat $(BUFFERS)/hacc_top_hold.txt
 	@$(call final_result,$(BUFFERS)/hacc_top_hold.log)

@@ -25,19 +25,16 @@ set ::clock_tree_built 1
 read_spef $spef
 read_sdc [need_file [need_env HOLD_SDC]]
 
-# The top's last hold pass also saw the test modes' phases beside clk, as
-# the test modes' constraints create them.
+# The test modes' phases are timed beside clk, as the test modes'
+# constraints create them, so that a buffer on a phase's path is classed by
+# it too.
 if {[info exists ::env(HOLD_PHASE_SDC)] && $::env(HOLD_PHASE_SDC) ne ""} {
-  set phase_sdc [open [need_file $::env(HOLD_PHASE_SDC)]]
-  foreach line [split [read $phase_sdc] \n] {
-    if {[string match create_generated_clock* $line]} {
-      eval $line
-    }
-  }
-  close $phase_sdc
+  source [need_file $::env(HOLD_PHASE_SDC)]
   set phases [get_clocks scan_phase*]
   set_false_path -from [get_clocks clk] -to $phases
   set_false_path -from $phases -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks tck] -to $phases
+  set_false_path -hold -from $phases -to [get_clocks tck]
 }
 set_propagated_clock [all_clocks]
 read_spef $spef

@@ -27,27 +27,25 @@ repair_hold_and_route
 
 # Hold in the test modes
 #
-# The tree builder copies each domain's clock mux near its loads, and a
-# phase reaches the copies over repair buffers of its own, so in shift and
-# capture the registers behind two copies of one mux see their phase up to
-# 50 ps apart, which the flow's constraints, on clk alone, do not time. The
-# phases are created here as the test modes' constraints create them, beside
-# clk, with test_mode free, so that one more pass of hold repair sees both
-# the phases' hold and clk's setup. A pass with the shift mode's
-# constraints alone added 1,151 buffers and left func setup 10.6 ps short
-# at sign-off. The constraints of this session are not kept: the steps
-# after it start again from those of the tree.
-set test_sdc [open $::env(TOP_TEST_SDC)]
-foreach line [split [read $test_sdc] \n] {
-  if {[string match create_generated_clock* $line]} {
-    eval $line
-  }
-}
-close $test_sdc
+# The test modes' constraints create each phase where the phase generator
+# makes it, so the way from there to the domain's clock mux and to the
+# copies of the mux that the tree builder makes is the phase's own clock
+# network, and its common part is credited as reconvergence pessimism. The
+# phases were earlier created at the muxes' test inputs, where that part
+# was source latency without credit, and a second hold pass with the phases
+# here added 1,151 buffers for it. That pass is gone; the phases' hold at
+# global route is only reported, beside clk, with test_mode free and the
+# TAP's crossings left out as in the test modes' constraints. The
+# constraints of this session are not kept: the steps after it start again
+# from those of the tree.
+source [file join [file dirname $::env(TOP_TEST_SDC)] hacc_top_phases.sdc]
 set phases [get_clocks scan_phase*]
 set_false_path -from [get_clocks clk] -to $phases
 set_false_path -from $phases -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to $phases
+set_false_path -hold -from $phases -to [get_clocks tck]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+puts "hold with the test phases beside clk, not repaired:"
 report_worst_slack -min -digits 1
-repair_hold_and_route
+report_tns -min -digits 1
