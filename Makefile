@@ -47,16 +47,20 @@ help:
 	@echo "make timing-reports slack, worst paths and clocks of both levels by mode and"
 	@echo "                    corner, from the sign-off runs in build/signoff"
 	@echo "make signoff        everything from the committed files, the sign-off command"
-	@echo "                    on both levels and the project's own checks"
+	@echo "                    on both levels and the project's own checks (SIGNOFF_FLAGS=--release"
+	@echo "                    for the release bars; --record is refused)"
+	@echo "make signoff-record the record of both levels' sign-off figures, a run of its own"
 
 FORCE:
 
 # A stamp is rewritten only when the content of its inputs changes, so that a
-# step reruns after an edit and not after a change of file dates.
+# step reruns after an edit and not after a change of file dates. The new
+# stamp is written under a name of its own shell, so that two make runs
+# side by side never share it.
 define content_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs changed: $(@F)"; fi
 endef
 
 # Partition hacc_slice
@@ -329,8 +333,18 @@ signoff_step = echo "== $(1)"; \
 signoff_level = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff_$(1).log; \
   tail -1 $(BUILD)/signoff_$(1).log | grep -q '^SIGNOFF PASS'
 
-.PHONY: signoff
+# The record is a run of its own, never part of make signoff: the sign-off
+# command refuses --record beside --release, and a record taken inside a
+# failing run would carry its figures. make signoff-record takes it level by
+# level, the partition first, since the top's power and level checks read
+# the partition's run; runs/signoff.csv is then committed.
+SIGNOFF_RECORD_MESSAGE := make signoff takes no --record: take the record in a run of its own \
+  with make signoff-record (the partition, then the top), commit runs/signoff.csv, then run \
+  make signoff or make signoff SIGNOFF_FLAGS=--release
+
+.PHONY: signoff signoff-record
 signoff:
+	@if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then echo "$(SIGNOFF_RECORD_MESSAGE)"; exit 1; fi
 	$(MAKE) slice-place slice-final slice-views top-final handoff
 	@rm -f $(SIGNOFF_SUMMARY)
 	@$(call signoff_step,sign-off of hacc_slice,$(call signoff_level,hacc_slice))
@@ -347,3 +361,10 @@ signoff:
 	@cat $(SIGNOFF_SUMMARY)
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "make signoff: FAIL"; exit 1; fi
 	@echo "make signoff: PASS"
+
+signoff-record:
+	$(MAKE) slice-place slice-final slice-views top-final
+	signoff run signoff/hacc_slice.toml --record -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff_record_hacc_slice.log
+	signoff run signoff/hacc_top.toml --record -j $(SIGNOFF_JOBS) | tee $(BUILD)/signoff_record_hacc_top.log
+	@tail -1 $(BUILD)/signoff_record_hacc_slice.log | grep -q '^SIGNOFF PASS'
+	@tail -1 $(BUILD)/signoff_record_hacc_top.log | grep -q '^SIGNOFF PASS'

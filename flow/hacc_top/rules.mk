@@ -38,8 +38,8 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 # and not on a new date alone.
 define top_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out top-always,$^) $(2); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out top-always,$^) $(2); echo '$(1)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # The top needs the partition's views, so a clean build makes them through
@@ -186,7 +186,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/hacc_top/base
 
 $(TOP_BUILD)/stamps/groute.sum: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/after_global_route.tcl \
-  $(TOP_ROOT)/constraints/hacc_top_test.sdc \
+  $(TOP_ROOT)/constraints/hacc_top_test.sdc $(TOP_ROOT)/constraints/hacc_top_phases.sdc \
   $(TOP_FLOW)/groute_report.tcl $(TOP_FUNC_SDC) \
   $(TOP_FLOW)/congestion_map.py top-always
 	$(call top_stamp,)
