@@ -74,6 +74,25 @@ $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),\
 flat-timing: $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(FINAL_TIMING)/$(mode)_$(corner).ok))
 	@grep -h '^\(slack\|totals\)' $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(FINAL_TIMING)/$(mode)_$(corner).rpt))
 
+# Arrival of each shift phase at its clock mux, the mux's copies and the
+# registers behind each, at SS and FF: a report for the records.
+PHASE_SPREAD_SDC ?= constraints/hacc_top_shift.sdc
+PHASE_SPREAD_INPUTS = $(FINAL_TIMING_INPUTS) flow/checks/phase_spread.tcl
+.PHONY: phase-spread
+phase-spread: $(foreach corner,$(FINAL_CORNERS),$(FINAL_TIMING)/phase_spread_$(corner).txt)
+	@cat $^
+
+$(FINAL_TIMING)/phase_spread_%.txt: $(PHASE_SPREAD_INPUTS) $(FINAL_TOP_SPEF_slow) $(FINAL_TOP_SPEF_fast)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@TIMING_CORNER=$* TIMING_SDC=$(PHASE_SPREAD_SDC) PHASE_SPREAD_REPORT=$@ \
+	  TIMING_CELL_LIBS='$(call slice_corner_libs,$*)' TIMING_MACRO_LIBS='$(FINAL_MACRO_LIBS)' \
+	  TIMING_INSTANCES='$(FINAL_INSTANCES)' \
+	  TIMING_TOP_NETLIST=$(FINAL_TOP_NETLIST) TIMING_SLICE_NETLIST=$(FINAL_SLICE_NETLIST) \
+	  TIMING_TOP_SPEF=$(FINAL_TOP_SPEF_$*) TIMING_SLICE_SPEF=$(FINAL_SLICE_SPEF_$*) \
+	  $(call layout_script,flow/checks/phase_spread.tcl,$(FINAL_TIMING)/phase_spread_$*.log)
+	@test -s $@
+
 # The clock of the core is cut to 500 ps and the hold margin raised to
 # 400 ps in one copy of the constraints, another names a port that does not
 # exist and a third leaves out scan_clk. A missing partition SPEF must
