@@ -76,8 +76,9 @@ export SKIP_REPORT_METRICS = 1
 # LVT buffers cut the slow corner's latency from about 540 to 350 ps, and
 # with it the 10% spread of early and late derates that input ports, with
 # no minimum delay, must make up in hold. On the wider die the tree
-# builder copies each domain's clock mux once, near its loads, and the test
-# modes' constraints create each phase on the copies' test inputs as well.
+# builder copies each domain's clock mux once, near its loads; the test
+# modes' constraints create each phase where the phase generator makes it,
+# so the way to the mux and its copies is the phase's own network.
 # With copies barred, the gated registers of the crossbar and the hash came
 # up to 230 ps after the registers that feed them.
 export CTS_ARGS = -max_skew 30 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \

@@ -251,8 +251,7 @@ proc handoff::is_generated {clock_name} {
 # delay given with -source_latency_included, and credits its spread (late
 # less early) as reconvergence pessimism, which the reference's latency
 # already holds. Output delays on such a clock take the spread in again,
-# the largest over the clock's sources where the tree builder copied its
-# mux.
+# the largest over the clock's sources where it has several.
 proc handoff::source_spread {clock_name edge} {
   if {![is_generated $clock_name]} {
     return 0.0
