@@ -57,7 +57,7 @@ final_timing = TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC='$(3)' TIMING_REPO
   $(call layout_script,flow/checks/flat_timing.tcl,$(4)) \
   && { ! grep 'not found' $(4) || { echo "FAIL constraints: a name in them matches nothing"; exit 1; }; }
 
-FINAL_TIMING_INPUTS = $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST) flow/checks/flat_timing.tcl \
+FINAL_TIMING_INPUTS = $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST) flow/checks/flat_timing.tcl flow/checks/flat_design.tcl \
   flow/checks/timing_listing.tcl $(wildcard constraints/hacc_top_*.sdc) $(FINAL_CHECKS_MK)
 
 define flat_timing_rule

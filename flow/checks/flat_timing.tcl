@@ -2,50 +2,21 @@
 
 source [file join [file dirname [info script]] check_env.tcl]
 source [file join [file dirname [info script]] timing_listing.tcl]
+source [file join [file dirname [info script]] flat_design.tcl]
 
 set mode [need_env TIMING_MODE]
 set corner [need_env TIMING_CORNER]
 set report [need_env TIMING_REPORT]
 set instances [need_env TIMING_INSTANCES]
 
-# cells, macros and both netlists
-foreach lib [concat [need_env TIMING_CELL_LIBS] [need_env TIMING_MACRO_LIBS]] {
-  read_liberty [need_file $lib]
-}
-# The partition's netlist is read last, so that it replaces any empty
-# module of the same name in the top's netlist.
-read_verilog [need_file [need_env TIMING_TOP_NETLIST]]
-read_verilog [need_file [need_env TIMING_SLICE_NETLIST]]
-link_design hacc_top
-
+flat_read_netlists
 foreach instance $instances {
   if {[get_cells -quiet $instance] eq "" || [llength [get_cells -quiet $instance/*]] == 0} {
     puts "FAIL setup: no partition instance $instance with cells in the top netlist"
     exit 1
   }
 }
-
-# Extracted wires of the top, then of each partition under its instance
-set top_spef [need_file [need_env TIMING_TOP_SPEF]]
-set slice_spef [need_file [need_env TIMING_SLICE_SPEF]]
-
-proc read_wires {} {
-  read_spef $::top_spef
-  foreach instance $::instances {
-    read_spef -path $instance $::slice_spef
-  }
-}
-
-# The port delays in the constraints count from the registers' mean clock
-# arrival, so the wires are read before the constraints, and once more after
-# them because a load set later is not timed until then.
-set ::clock_tree_built 1
-read_wires
-foreach sdc [need_env TIMING_SDC] {
-  read_sdc [need_file $sdc]
-}
-set_propagated_clock [all_clocks]
-read_wires
+flat_read_constraints
 
 # The top's constraints derate only its own macro. The partition's banks
 # have a typical view alone too, so they get the same 10% here as in the

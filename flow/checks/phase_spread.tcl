@@ -4,33 +4,13 @@
 # check: it fails only when it cannot read what it reports.
 
 source [file join [file dirname [info script]] check_env.tcl]
+source [file join [file dirname [info script]] flat_design.tcl]
 
 set corner [need_env TIMING_CORNER]
 set report [need_env PHASE_SPREAD_REPORT]
-set instances [need_env TIMING_INSTANCES]
 
-foreach lib [concat [need_env TIMING_CELL_LIBS] [need_env TIMING_MACRO_LIBS]] {
-  read_liberty [need_file $lib]
-}
-read_verilog [need_file [need_env TIMING_TOP_NETLIST]]
-read_verilog [need_file [need_env TIMING_SLICE_NETLIST]]
-link_design hacc_top
-
-set top_spef [need_file [need_env TIMING_TOP_SPEF]]
-set slice_spef [need_file [need_env TIMING_SLICE_SPEF]]
-proc read_wires {} {
-  read_spef $::top_spef
-  foreach instance $::instances {
-    read_spef -path $instance $::slice_spef
-  }
-}
-set ::clock_tree_built 1
-read_wires
-foreach sdc [need_env TIMING_SDC] {
-  read_sdc [need_file $sdc]
-}
-set_propagated_clock [all_clocks]
-read_wires
+flat_read_netlists
+flat_read_constraints
 
 # rising arrival of a clock at a pin, early and late, in ps
 proc rise_arrival {pin clock} {
