@@ -104,3 +104,16 @@ hold-classes-negative: $(BUFFERS_SLICE_DB) $(SLICE_SDC) $(HOLD_CLASSES_SCRIPTS)
 	  echo "hold classes passed constraints without hold checks"; exit 1; fi
 	grep '^FAIL hold-classes/hacc_slice: .* reach no endpoint' $(BUFFERS_NEGATIVE)/hold.log
 	@echo "hold classes failed the constraints without hold checks, as it must"
+
+# Nets that the setup and electrical repair buffered, by source and sink
+# unit, with their span: a report for the records
+.PHONY: repair-nets
+repair-nets: $(BUFFERS)/hacc_top_repair_nets.txt
+	@cat $<
+
+$(BUFFERS)/hacc_top_repair_nets.txt: $(BUFFERS_TOP_DB) flow/checks/repair_nets.tcl flow/checks/check_env.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@REPAIR_DB=$(BUFFERS_TOP_DB) REPAIR_REPORT=$@ \
+	  $(call layout_script,flow/checks/repair_nets.tcl,$(BUFFERS)/hacc_top_repair_nets.log)
+	@test -s $@
