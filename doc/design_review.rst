@@ -9,7 +9,9 @@ and only faults that could be shown with a failing case were kept. Rows R1
 to R10 come from that reading and rows S1 to S3 from a second reading of
 the revised plan. Rows F1 to F9 come from the same kind of reading of the
 outline that the die area goal asks for, once the first layouts had shown
-its cost. Each fix is now part of the specification.
+its cost, and rows T1 to T3 from a reading of the test modes' clocks and of
+the sign-off steps of release 1.0. Each fix is now part of the
+specification.
 
 The last column says whether the covering test or run has passed. The
 testbench runs are named by their plusargs (``test=spill`` and so on), with
@@ -17,7 +19,7 @@ the case inside the run in quotes where one is named. The bench results are
 from the sign-off bench check on the frozen RTL (commit 234df1f) with the
 bench of commit 665639d. Rows R1 to S3 were closed on the layouts of
 commit a8e1e45; rows F1 to F9 on the release build of the new outline
-(runs/release.rst).
+(runs/release.rst), rows T1 to T3 on that of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +297,52 @@ commit a8e1e45; rows F1 to F9 on the release build of the new outline
        pins.
      - sign-off setup of the top
      - passed: top setup +24.8 ps at sign-off
+   * - T1
+     - The tree builder copies each domain's clock mux near its loads, and
+       registers behind the top's mux and behind its copy see phase 0 about
+       50 ps apart. Read as a phase that reaches the copies over repair
+       buffers of its own, this would want a balanced tree from the phase
+       generator to every copy's test input.
+     - medium
+     - None needed at the copies: the test inputs of a mux and its copy are
+       on one net behind one buffer, 0.4 ps apart at most (SS and FF, every
+       phase, before and after), and ``clk`` sees the same 50 ps between the
+       two subtrees in ``func``. The spread at the flops is the tree's own,
+       timed with its common part credited once the phases are defined
+       where they are generated (T2).
+     - ``make phase-spread`` at SS and FF, before and after
+       (runs/phase_clocks.rst); sign-off hold in shift and capture
+     - passed: top hold in shift +26.5 ps (SS), +4.1 ps (FF)
+   * - T2
+     - The test modes created each phase at the test input of its domain's
+       clock mux and, by a name pattern, at each copy's. The way from the
+       generator to the muxes was then source latency, which the router's
+       timer does not credit: the project's flat timing read hold in shift
+       -25.7 ps (SS) and -22.0 ps (FF) on paths that sign-off timed
+       positive, the top's flow repaired hold a second time for it, and the
+       hand-off files wrote one reconvergence spread for a clock with two
+       sources (0.064 ps on 564 ports).
+     - medium
+     - Each phase is created at the inverter behind its ring register in the
+       phase generator, one source a phase; the second hold pass is gone;
+       the hand-off comparison allows the timer's float step at the test
+       modes' times (0.004 ps were left on 8 ports).
+     - flat timing in every mode at SS and FF; ``make handoff-check``; the
+       hold classes (runs/phase_clocks.rst)
+     - passed: flat hold +25.3 ps (SS), +1.5 ps (FF) in shift and capture;
+       hand-off equal within 0.0101 ps
+   * - T3
+     - ``make signoff SIGNOFF_FLAGS="--release --record"`` handed both flags
+       to the sign-off command, which refuses them together, so the release
+       build of release 1.0 ended FAIL without a sign-off run.
+     - low
+     - ``make signoff`` refuses ``--record`` with the way to take the
+       record; ``make signoff-record`` takes it level by level, the
+       partition first.
+     - ``make signoff SIGNOFF_FLAGS="--release --record"`` (refused with
+       the message); ``make signoff`` and ``make signoff
+       SIGNOFF_FLAGS=--release`` from clean checkouts (runs/release.rst)
+     - passed
 
 One smaller fault was fixed without a row. The die height in the first cut
 did not add up from its parts, and the specification now states the margins.

@@ -167,8 +167,12 @@ five phases of 100 MHz, each high for 2 ns and each rising 2 ns after the
 one before. A clock mux per domain selects ``clk`` when ``test_mode`` is 0
 and the domain's phase when it is 1. Phase 0 clocks the top's own domain
 and phase k+1 clocks ``u_slice<k>``, so the shift current is spread over
-five edges in every 10 ns. The TAP runs on ``tck`` (50 MHz), which is
-asynchronous to both.
+five edges in every 10 ns. The constraints create each phase where it is
+generated, at the inverter behind its ring register
+(constraints/hacc_top_phases.sdc), so that the way to the domain's clock
+mux and to the copies that the tree builder makes of it is the phase's own
+clock network. The TAP runs on ``tck`` (50 MHz), which is asynchronous to
+both.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +460,13 @@ reconvergence pessimism, so a timer that does not is pessimistic by it. A
 of a port delay, so each such path to an output (``rst_n`` to
 ``cand_valid`` and ``post_ready``) gets a bound of its own at the end of the
 file.
+
+``make handoff-check`` reads each file in a session that loads nothing from
+outside the hand-off folder and compares every port's slack with that of
+the source constraints. They agree within 0.003 ps of rounding and two
+steps of the timer's single-precision times at twice the longest period
+(0.0036 ps a step at the top's 40 ns): on the phases' outputs the two
+sessions sum the same required time from other terms.
 
 Every mode derates cells and wires by 5% both ways and the kit's memories by
 10%, since they have a typical view only. Every mode also adds 40 ps of

@@ -128,3 +128,12 @@ limit of 8% and the project's aim of 6%; the top stays 0.54 points over
 the aim, and the through-bus's stage-1 registers would have to be clocked
 earlier than the registers' mean arrival, which the port skew limit of
 30 ps does not leave.
+
+Release 1.1
+-----------
+
+The tables above are of release 1.0. Release 1.1 changes only the top's
+hold repair after global routing (one pass, with ``clk`` alone): its
+buffers and inverters come to 23,027 (2,061.1 um2), with hold buffers
+4,333 (327.8 um2, 6.24% of its logic area) and every other cause as above;
+hold buffers by class, old against new, are in runs/phase_clocks.rst.

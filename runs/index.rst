@@ -309,3 +309,35 @@ probe.
      - 
      - 
      - 
+   * - :doc:`phase_clocks`, phases created where they are generated,
+       second hold pass dropped
+     - 51ad7e6
+     - hacc_top
+     - sign-off (record run) and flat timing
+     - +57.1
+     - 0
+     - +4.1 (flat: +1.5)
+     - 
+     - 0
+     - 5,255
+   * - :doc:`release`, release 1.1 from clean checkouts
+     - 51ad7e6
+     - both
+     - sign-off
+     - partition +86.1, top +57.1
+     - 0
+     - partition +16.3, top +4.1
+     - 
+     - 0
+     - partition 786, top 5,255
+   * - :doc:`power_recovery`, where the power and the buffers go; trial
+       layouts of the top
+     - 51ad7e6, trials on 1ad3094
+     - hacc_top
+     - global route, one trial routed
+     - +29.0 (the routed trial, sign-off slack check)
+     - 
+     - -2.5 (the routed trial)
+     - overflow in two trials
+     - 
+     - 

@@ -136,7 +136,13 @@ named.
      - the through-bus missed setup by 142 ps at global route: one BUFx4f
        is too weak for the first hop, which is longer than the others
 
-The extraction rules gave the largest cut with timing in reach: its three
-misses want a hold margin and a slew margin in the repair. The through-bus
+A last trial with the extraction rules, a hold margin of +5 ps and a slew
+margin of 10% in the repair (layout at 4 threads; 11,366 placement repair
+buffers) overflowed at global route after ten minutes; it was not judged
+further.
+
+The extraction rules gave the largest cut with timing in reach; its three
+misses want the hold and slew margins of the repair, tried once so far
+without a routable result. The through-bus
 wants a stronger launch driver in its first stage's fence, and ``scan_en``
 a tree of larger buffers.

@@ -1,5 +1,84 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Commit 51ad7e6. Two clean checkouts of it, each with an empty build folder
+linked under /var/cache, ran ``make`` once each: one ``make signoff
+SIGNOFF_FLAGS=--release``, the other ``make signoff`` with the default
+flags. Each rebuilt both levels from the committed files (the partition's
+layout at 4 threads, the top's synthesis and layout at 8), wrote the
+hand-off views, ran the sign-off command on both levels and every project
+check. The record of runs/signoff.csv had been taken before from a layout
+of the same inputs by ``make signoff-record`` (the partition, then the
+top), as a run of its own. The release differs from 1.0 in the test modes'
+clocks: runs/phase_clocks.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Main figures
+   * - ``make signoff-record`` (working tree, commit 51ad7e6 less a
+       comment in the top's flow settings)
+     - SIGNOFF PASS on both levels (28 and 30 checks; the record written)
+     - partition as in 1.0; top setup +57.1 ps, hold +4.1 ps, 128.08 mW
+   * - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout (101 min)
+     - ``make signoff: PASS``; SIGNOFF PASS on hacc_slice (29 checks,
+       record 16 of 16) and hacc_top (31 checks, record 17 of 17); every
+       project step passed
+     - partition setup +86.1 ps, hold +16.3 ps, 26.22 mW, IR 0.09% VDD and
+       0.11% VSS; top setup +57.1 ps, hold +4.1 ps, 128.08 mW, IR 1.46% VDD
+       and 1.23% VSS, die 57,772 um2, logic cells 5,254.8 um2
+   * - ``make signoff``, a second clean checkout (99 min, begun 17 minutes
+       after the first and beside it)
+     - ``make signoff: PASS``; SIGNOFF PASS on hacc_slice (29 checks) and
+       hacc_top (31 checks, the record compared within 2%); every project
+       step passed
+     - the same figures
+
+Project checks in the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - hand-off views
+     - both levels' files read back from their folders alone; every port's
+       slack as with the source constraints within 0.0101 ps at the top
+       (0.0034 to 0.0066 ps at the partition)
+   * - flat timing across both levels
+     - every mode at SS and FF passes: func setup +57.9 ps, hold +27.2 ps
+       (SS) and +1.5 ps (FF); shift and capture setup +116.2 ps, hold
+       +25.3 ps (SS) and +1.5 ps (FF); no unclocked pin but the idle
+       register files in the test modes
+   * - threshold mix, hold buffers, routed floorplan
+     - SLVT 3.10% / 0% / 1.21%; hold buffers 4.74% / 6.24% / 5.68% of logic
+       area; utilization 51.5%, outline 2.50:1, channels 11.95 um, pins,
+       keep-outs and layers passed
+   * - shift phases apart at the flops
+     - smallest gap 1,633.9 ps at SS and 1,813.6 ps at FF (phase 1 to 2)
+   * - timing reports by mode and corner
+     - 18 of 18, each equal to the sign-off run's worst slack
+   * - IR at 1.25 times each workload (the project's script)
+     - both rails within 3.0% across both levels
+   * - sign-off's power and IR at the shift workload
+     - partition 13.64 mW, 0.04% a rail; top 61.7 mW, 0.75% VDD and 0.63%
+       VSS
+   * - scan shift, four-state reset, capture, MBIST and TAP of the final
+       netlists
+     - passed: all 40 chains flushed; every flop and output matches the
+       RTL in 4 capture patterns at the top (five phases) and 6 at the
+       partition; MBIST passes on every macro, a stuck bit is reported in
+       each bank of the partition and through the TAP at the top; IDCODE
+       and BYPASS pass
+
 Release 1.0
-===========
+-----------
+
 
 A clean checkout of commit ead0edb, with the build folder empty, ran
 ``make signoff SIGNOFF_FLAGS="--release --record"``. Its layout steps
@@ -15,7 +94,7 @@ configurations, two of the project's checks and the Makefile, but no
 input of the layouts.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +130,7 @@ Sign-off
      - setup +24.8 ps, hold +5.7 ps, 128.1 mW, die 57,772 um2
 
 Project checks on the release build
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

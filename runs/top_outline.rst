@@ -161,4 +161,6 @@ credited 11.9 ps. Three attempts to close the difference failed:
   the same timer gives the same pessimism.
 
 The miss stays open in the project's flat timing, at -25.7 ps in shift at
-SS, with sign-off's hold in every mode and corner passing.
+SS, with sign-off's hold in every mode and corner passing. (Closed in
+release 1.1 by creating the phases where they are generated:
+runs/phase_clocks.rst.)

@@ -15,28 +15,29 @@ five staggered shift phases).
 
 ![Placed top level](runs/hacc_top_placed.png)
 
-Release 1.0. Both levels were rebuilt from a clean checkout of commit
-ead0edb, whose layout inputs are those of the head, and signed off there
-(runs/release.rst). The release runs, `signoff run signoff/NAME.toml
---release`, ended in SIGNOFF PASS on both levels: 29 checks on the
-partition and 31 on the top, every figure within the record of
-runs/signoff.csv. `make signoff` itself, run there first, ended FAIL: its
-sign-off steps were given `--release` and `--record` together, which the
-command refuses, so the runs were then made one at a time; and two of the
-project's own checks stay open, each listed below and in the pending list
-(the flat timing's hold in the test modes, and 0.064 ps in the hand-off
-constraints of the test modes). The RTL is frozen at commit 234df1f
+Release 1.1. A clean checkout of commit 51ad7e6, with an empty build
+folder, ran `make signoff SIGNOFF_FLAGS=--release`, and a second one ran
+`make signoff` with the default flags: both ended `make signoff: PASS`
+(runs/release.rst). Both levels gave SIGNOFF PASS, 29 checks on the
+partition and 31 on the top, with every figure within the record of
+runs/signoff.csv, which `make signoff-record` had taken, as a run of its
+own, from a layout of the same inputs. Release 1.1 differs from
+1.0 in the test modes' clocks: each shift phase is created where the phase
+generator makes it, so the project's flat timing and the hand-off
+constraints now pass, and the top's second hold pass is gone
+(runs/phase_clocks.rst). The RTL is frozen at commit 234df1f
 (runs/rtl_freeze.rst); excerpts of the sign-off reports are in
-runs/signoff_hacc_slice.txt and runs/signoff_hacc_top.txt.
+runs/signoff_hacc_slice.txt and runs/signoff_hacc_top.txt. Release 1.0 is
+recorded in runs/release.rst as well.
 
 ## Targets and results
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +86.1 ps, hold +16.3 ps; top: setup +24.8 ps, hold +5.7 ps (worst mode and corner, sign-off); flat across both levels: setup +20.0 ps, hold +1.3 ps in func; -25.7 ps at SS and -22.0 ps at FF in shift and capture, on paths that sign-off times positive | met at sign-off; the flat timing in the test modes is open |
+| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +86.1 ps, hold +16.3 ps; top: setup +57.1 ps, hold +4.1 ps (worst mode and corner, sign-off); flat across both levels, every mode at SS and FF: setup +57.9 ps, hold +1.5 ps | met |
 | Sustained rate at half occupancy | at least 3.0 postings a cycle | 3.269 (bench run test=workload) | met |
 | First-probe latency | at most 10 cycles | 8 cycles in each slice (bench assertion) | met in the bench |
-| Cells | about 21,000 a partition, 16,000 of the top's own | 4,332 a partition and 18,337 of the top's own after synthesis; 6,001 and 37,858 logic cells routed | under the estimate; see the first synthesis record |
+| Cells | about 21,000 a partition, 16,000 of the top's own | 4,332 a partition and 18,337 of the top's own after synthesis; 6,001 and 37,609 logic cells routed | under the estimate; see the first synthesis record |
 | Macros | 34 | 34 (32 register files, 2 spill RAMs) | met |
 | Die area | at most 6,500 um2 a partition and 65,000 um2 the top (goals of the specification's limits) | partition 73.872 x 85.59 um (6,323 um2); top 380.052 x 152.01 um (57,772 um2) | met |
 | Outline | near 2.5:1, long side east-west | 2.50:1 | met |
@@ -45,11 +46,11 @@ runs/signoff_hacc_slice.txt and runs/signoff_hacc_top.txt.
 | Pin edges | fabric north, through-bus west/east, test south | as specified (floorplan check, routed) | met |
 | Layers | partition M1 to M5, top M1 to M7, M8 and M9 power | no signal above M5 or M7 (routed) | met |
 | SLVT share | at most 35% of cells | partition 3.10%, top 0%, whole 1.20% | met |
-| Hold buffers | under 8% of cell area (the project aims at 6%) | partition 4.74%, top 6.54% (7.85% before), whole 5.87% | met; the top 0.54 points over the aim (runs/buffers.rst) |
+| Hold buffers | under 8% of cell area (the project aims at 6%) | partition 4.74%, top 6.24% (6.54% in release 1.0), whole 5.68% | met; the top 0.24 points over the aim (runs/phase_clocks.rst) |
 | Static IR drop at the sustained workload | 0.3% partition, 2.1% top (the project aims 5% below each) | partition 0.09% VDD, 0.11% VSS; top 1.46% VDD, 1.23% VSS | met |
 | Static IR at 1.25 times the heavier workload, both levels | 3% a rail | the sustained workload is heavier (128.1 mW against 61.7 mW in shift): (1.46% + 0.11%) x 1.25 = 1.96% by sign-off's figures | met |
 | Static IR at the shift workload (sign-off's power and IR checks) | as above | partition 13.64 mW, 0.04% a rail; top 61.7 mW, 0.75% VDD and 0.63% VSS | met |
-| Shift phases apart at the flops | at least 1.5 ns (the project aims at 1.6 ns) | 1.645 ns at SS (phase 1 to 2), 1.819 ns at FF; 1.53 ns before | met |
+| Shift phases apart at the flops | at least 1.5 ns (the project aims at 1.6 ns) | 1.634 ns at SS (phase 1 to 2), 1.814 ns at FF | met |
 | Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain; all 40 flushed on the final netlists | met |
 | MBIST and TAP on the final netlist | every macro, IEEE 1149.1 | a stuck bit in each of the 34 macros reported through the TAP, IDCODE and BYPASS pass; one capture cycle of every flop matches the RTL | met |
 | Power at the sustained workload | (not a limit) | 128.1 mW, 26.2 mW a partition | |
@@ -58,21 +59,21 @@ runs/signoff_hacc_slice.txt and runs/signoff_hacc_top.txt.
 
 ## What is open
 
-- The project's flat timing across both levels reads hold in shift and
-  capture 25.7 ps short at SS and 22.0 ps at FF, on paths between
-  registers behind the top's clock mux and the copy of it that the tree
-  builder makes. Sign-off times the same paths positive (+34.1 ps on the
-  worst at SS): its timer credits the derates of the clock path that launch
-  and capture share through the phase generator as reconvergence
-  pessimism, and the router's timer, which the flat timing runs in, does
-  not. Three attempts did not close the gap (runs/top_outline.rst).
-- The hand-off constraints of the top in shift and capture write one
-  reconvergence spread for each phase clock, the larger of the clock
-  mux's two copies, so output delays on phase 0 differ from the source
-  constraints by up to 0.064 ps on 564 ports.
-- Hold buffers at the top come to 6.54% of its logic area against the
+- The top's hold slack at sign-off is +4.1 ps (func, shift and capture at
+  FF, a scan path into the configuration rows), against +5.7 ps in release
+  1.0, whose second hold pass had padded it; the limit is 0.
+- Hold buffers at the top come to 6.24% of its logic area against the
   project's aim of 6% (limit 8%): the through-bus's 544 inputs, with no
-  minimum input delay, take 1,593 delay cells (runs/buffers.rst).
+  minimum input delay, take 1,546 delay cells (runs/phase_clocks.rst).
+- The hand-off check compares port slacks within 0.003 ps of rounding and
+  two steps of the timer's single-precision times at twice the longest
+  period (0.0101 ps at the top, 0.0034 to 0.0066 ps at the partition); the
+  test modes' outputs of phase 3 differ by up to 0.004 ps at FF, which is
+  the timer's float step at 16 ns (runs/phase_clocks.rst).
+- Power and area recovery has only begun: runs/power_recovery.rst gives
+  where the power and the top's buffers go and five trial layouts, none in
+  the release. Of the 78.5 mW that is not a macro's fixed figure, 56.3 mW
+  is the macros' own Liberty power (the register files' clock pins).
 - Two mutants at the top and the partition's listed ones survive. None
   changes anything that the specification fixes; runs/bench.rst gives
   each reason.
@@ -91,10 +92,10 @@ runs/signoff_hacc_slice.txt and runs/signoff_hacc_top.txt.
   about half of sign-off's drop at the partitions; it reports its figures
   beside sign-off's and never stands in for sign-off's check.
 - The equivalence checks compare with scan_en, test_mode and scan_in at 0.
-- The tree builder copies each domain's clock mux near its loads. The test
-  modes' constraints create each phase on the copies too, and the flow
-  repairs hold once more with the phases beside clk, since a phase reaches
-  the copies over buffers of its own.
+- The tree builder copies each domain's clock mux near its loads, and the
+  registers behind the top's mux come about 50 ps after those behind its
+  copy, for clk as for phase 0; both timers credit the common part of that
+  clock path, and sign-off times it.
 - Both resets must be asserted at power-up, and rst_n must follow the fall
   of test_mode, since a reset in test mode leaves the tables as they were
   (doc/interface.rst, Resets).
@@ -128,6 +129,7 @@ layout).
     make help          the targets
     make signoff       both levels from the committed files to GDS and views,
                        the sign-off command on both, and the project's checks
+    make signoff-record  the record of both levels' figures, a run of its own
     make handoff       GDS, LEF, Liberty, SPEF, netlists, SDC and pin orders
     .ci/run            the checks of every landing
 
@@ -139,13 +141,17 @@ the routed floorplan, the timing reports, IR drop at the shift workload by
 the project's script and by sign-off's own checks, and the scan shift,
 four-state reset, capture, MBIST and TAP simulations of the final netlists.
 `SIGNOFF_FLAGS=--release` applies the release bars, which compare every
-figure with runs/signoff.csv; the record itself is written by a run of its
-own, `signoff run signoff/NAME.toml --record`.
+figure with runs/signoff.csv. The record itself is written by a run of its
+own, `make signoff-record` (the partition, then the top), and `make
+signoff` refuses `--record` with a message that says so.
 
 `.ci/run` is the test command. It runs the bench, coverage and the mutants
-through `signoff run --only`, places the partition with the placement gate
+through `signoff run --only` (in the background, beside the make steps), places the partition with the placement gate
 and the floorplan check, proves the placed partition equal to its RTL,
 places the top, runs early sign-off on both placed levels, the scan shift,
 capture, MBIST and TAP simulations of both levels and the four-state reset
 simulation, and runs the project's checks on damaged inputs, which must
-fail. It ends with a line `N passed, N failed`.
+fail. It ends with a line `N passed, N failed`. In a fresh clone of commit
+9a302cf with an empty HOME it gave 14 passed, 0 failed in 8.5 minutes on
+this machine, the bench and its mutants (8.5 minutes) beside the make
+steps (3.5 minutes).
