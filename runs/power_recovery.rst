@@ -136,13 +136,19 @@ named.
      - the through-bus missed setup by 142 ps at global route: one BUFx4f
        is too weak for the first hop, which is longer than the others
 
-A last trial with the extraction rules, a hold margin of +5 ps and a slew
+A trial with the extraction rules, a hold margin of +5 ps and a slew
 margin of 10% in the repair (layout at 4 threads; 11,366 placement repair
-buffers) overflowed at global route after ten minutes; it was not judged
-further.
+buffers) overflowed at global route after ten minutes. Its placement and
+tree, routed again at 8 threads with the hold margin of +5 ps, went through:
+20,349 buffers and inverters (setup repair 7,697, hold 4,974, hold buffers
+7.1% of the top's logic area, over the project's 6%), and sign-off's slack
+and electrical checks gave setup +47.6 ps, hold +8.6 ps and two pins over
+the slew limit (the inputs of two through-bus repeaters in the first
+channel, 336 and 325 ps against 320 ps). Being built at two thread counts,
+it is a pointer, not a layout that repeats.
 
-The extraction rules gave the largest cut with timing in reach; its three
-misses want the hold and slew margins of the repair, tried once so far
-without a routable result. The through-bus
+The extraction rules gave the largest cut with timing in reach; their
+misses went with the hold and slew margins of the repair, at the price of
+hold buffers over the aim. The through-bus
 wants a stronger launch driver in its first stage's fence, and ``scan_en``
 a tree of larger buffers.

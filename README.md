@@ -71,7 +71,7 @@ recorded in runs/release.rst as well.
   test modes' outputs of phase 3 differ by up to 0.004 ps at FF, which is
   the timer's float step at 16 ns (runs/phase_clocks.rst).
 - Power and area recovery has only begun: runs/power_recovery.rst gives
-  where the power and the top's buffers go and five trial layouts, none in
+  where the power and the top's buffers go and the trial layouts, none in
   the release. Of the 78.5 mW that is not a macro's fixed figure, 56.3 mW
   is the macros' own Liberty power (the register files' clock pins).
 - Two mutants at the top and the partition's listed ones survive. None
