@@ -117,3 +117,29 @@ $(BUFFERS)/hacc_top_repair_nets.txt: $(BUFFERS_TOP_DB) flow/checks/repair_nets.t
 	@REPAIR_DB=$(BUFFERS_TOP_DB) REPAIR_REPORT=$@ \
 	  $(call layout_script,flow/checks/repair_nets.tcl,$(BUFFERS)/hacc_top_repair_nets.log)
 	@test -s $@
+
+# Clock power and the cycles that each clock gate is open, at the sustained
+# workload, from the sign-off runs in build/signoff: a report for the records
+CLOCK_POWER_SIGNOFF ?= $(BUILD)/signoff
+
+.PHONY: clock-power clock-power-negative
+clock-power: $(BUFFERS)/hacc_slice_clock_power.txt $(BUFFERS)/hacc_top_clock_power.txt
+	@cat $^
+
+$(BUFFERS)/%_clock_power.txt: $(CLOCK_POWER_SIGNOFF)/%/power/instances.tsv flow/checks/clock_power.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	python3 flow/checks/clock_power.py $(CLOCK_POWER_SIGNOFF)/$* $* $@
+
+# The partition's run with a line of its activity table cut short
+clock-power-negative: flow/checks/clock_power.py
+	@rm -rf $(BUFFERS_NEGATIVE)/clock_power
+	@mkdir -p $(BUFFERS_NEGATIVE)/clock_power/activity $(BUFFERS_NEGATIVE)/clock_power/power
+	cp $(CLOCK_POWER_SIGNOFF)/hacc_slice/power/instances.tsv $(BUFFERS_NEGATIVE)/clock_power/power/
+	sed '5s/ [^ ]*}$$//' $(CLOCK_POWER_SIGNOFF)/hacc_slice/activity/activity.tcl \
+	  > $(BUFFERS_NEGATIVE)/clock_power/activity/activity.tcl
+	@if python3 flow/checks/clock_power.py $(BUFFERS_NEGATIVE)/clock_power hacc_slice \
+	  $(BUFFERS_NEGATIVE)/clock_power/report.txt > $(BUFFERS_NEGATIVE)/clock_power/run.log; then \
+	  echo "clock power passed a damaged activity table"; exit 1; fi
+	grep '^FAIL clock-power: .*:5: unparsed line' $(BUFFERS_NEGATIVE)/clock_power/run.log
+	@echo "clock power failed the damaged activity table, as it must"
