@@ -38,13 +38,12 @@ module hacc_table
   logic [LINE_BITS-1:0]   write_line;
   logic [ENTRY_BITS-1:0]  write_data;
 
-  localparam int FILL_BITS = $clog2(PROBE_WIDTH);
-  localparam logic [FILL_BITS-1:0] FILL_FULL = FILL_BITS'(PROBE_WIDTH - 1);
+  // banks that every probe reads
+  localparam int FIRST_BANKS = 5;
 
-  logic [FILL_BITS-1:0]   read_fill;
-  logic [FILL_BITS-1:0]   insert_fill;
-  logic [FILL_BITS-1:0]   fill_value;
-  logic                   fill_write;
+  logic                   read_deep;
+  logic                   deep_write;
+  logic                   deep_value;
   logic [PROBE_WIDTH-1:0] read_banks;
   logic [PROBE_WIDTH-1:0] read_banks_q;
 
@@ -59,8 +58,8 @@ module hacc_table
       write_enable = {PROBE_WIDTH{mbist_write_enable}};
       write_line = mbist_write_line;
       write_data = {ENTRY_BITS{mbist_write_value}};
-      fill_write = 1'b0;
-      fill_value = '0;
+      deep_write = 1'b0;
+      deep_value = 1'b0;
     end else if (drain_active) begin
       read_enable = drain_read_enable;
       read_line = drain_read_line;
@@ -68,44 +67,36 @@ module hacc_table
       write_enable = {PROBE_WIDTH{drain_write_enable}};
       write_line = drain_write_line;
       write_data = '0;
-      fill_write = drain_write_enable;
-      fill_value = '0;
+      deep_write = drain_write_enable;
+      deep_value = 1'b0;
     end else begin
       read_enable = probe_read_enable;
       read_line = probe_read_line;
       for (int bank = 0; bank < PROBE_WIDTH; bank++) begin
-        read_banks[bank] = FILL_BITS'(bank) < read_fill || read_fill == FILL_FULL;
+        read_banks[bank] = bank < FIRST_BANKS || read_deep;
       end
       write_enable = probe_write_enable;
       write_line = probe_write_line;
       write_data = probe_write_entry;
-      fill_write = probe_write_insert && |probe_write_enable;
-      fill_value = insert_fill;
+      deep_write = probe_write_insert && |probe_write_enable[PROBE_WIDTH-1:FIRST_BANKS];
+      deep_value = 1'b1;
     end
   end
 
-  // line fill
-  // A probe reads only the banks that hold a line's valid entries, since
-  // most of the banks' power is their read clock. A bank left unread returns
-  // its word as empty, and the probe's merge of the writes in flight covers
-  // a count that is read in the cycle of its own update.
-  always_comb begin
-    insert_fill = '0;
-    for (int slot = 0; slot < PROBE_WIDTH; slot++) begin
-      if (probe_write_enable[slot]) begin
-        insert_fill = slot == PROBE_WIDTH - 1 ? FILL_FULL : FILL_BITS'(slot + 1);
-      end
-    end
-  end
-
-  hacc_line_fill u_fill (
+  // deep lines
+  // A probe reads the first five banks, and the last three only for a line
+  // that has held an entry there since its last sweep or clear, since most
+  // of the banks' power is their read clock. A bank left unread returns its
+  // word as empty, and the probe's merge of the writes in flight covers a
+  // flag that is read in the cycle of its own update.
+  hacc_deep_lines u_deep_lines (
     .clk(clk),
     .scan_en(scan_en),
-    .write_enable(fill_write),
+    .write_enable(deep_write),
     .write_line(write_line),
-    .write_fill(fill_value),
+    .write_deep(deep_value),
     .read_line(probe_read_line),
-    .read_fill(read_fill)
+    .read_deep(read_deep)
   );
 
   // banks read in the cycle before
