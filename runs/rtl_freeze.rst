@@ -58,3 +58,25 @@ specification fixes (bench record, Mutants and coverage). A reset in test
 mode leaves the tables as they were, since the banks are idle there; the
 interface now requires ``rst_n`` after ``test_mode`` falls rather than a
 change of the RTL.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - f9042fb (``rtl/`` tree ``e8b0d16``)
+     - Line fill counts (``hacc_line_fill`` in ``hacc_table``): a probe
+       reads only the banks that hold its line's entries, and a bank left
+       unread returns an empty word. The probe's write register carries
+       whether the write is an insert.
+     - Sign-off's power report of release 1.1: the register files drew
+       51.7 of the 78.5 mW that the macros' fixed figures leave, nearly all
+       at their read clocks, and every probe read all eight banks while a
+       line held four entries on average (runs/power_recovery.rst, design
+       review row P1). The ports, the function and the bench are
+       unchanged; the bench, coverage, mutants and equivalence pass on the
+       new RTL.
