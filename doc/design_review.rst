@@ -349,21 +349,23 @@ that of release 1.2.
      - At the sustained workload the register files' Liberty power was
        51.7 of the 78.5 mW that the macros' fixed figures leave, nearly all
        of it at their read clocks, since every probe read all eight banks
-       of its line. In the workload run a line held four entries on
-       average, so about a third of the words read were empty slots.
+       of its line. In the workload run a line held about four entries, so
+       many of the words read were empty slots.
      - medium
-     - Each line keeps a 3-bit count of its entries, and a probe reads only
-       the banks below it (all eight at 7); an unread bank returns an empty
-       word. Reading the change: entries are added only at the first empty
-       slot and removed only by a sweep or clear of the whole line, so the
-       valid slots are always the first ones; a count read in the cycle of
-       its own update is stale as the bank data is, and the two-deep merge
-       covers both; MBIST leaves the counts alone and the clear after it
-       sets them to 0, as the clear after reset does.
+     - Each line has a flag that an insert into slot 5, 6 or 7 sets, and a
+       probe reads banks 5 to 7 only for a flagged line; an unread bank
+       returns an empty word. Reading the change: entries are added only at
+       the first empty slot and removed only by a sweep or clear of the
+       whole line, so the valid slots are always the first ones; a flag read
+       in the cycle of its own update is stale as the bank data is, and the
+       two-deep merge covers both; MBIST leaves the flags alone and the
+       clear after it resets them, as the clear after reset does. A count of
+       entries a line (384 flops) would have read 27% fewer words but took
+       the partition to 56% utilization against 52%.
      - every bench run on RTL and on the final netlists (``test=random``,
        ``test=hazards``, ``test=workload`` among them); sign-off's power
        check (runs/power_recovery.rst)
-     - passed: 27% fewer bank reads; partition 26.22 -> 23.10 mW
+     - passed: 16% fewer bank reads
 
 One smaller fault was fixed without a row. The die height in the first cut
 did not add up from its parts, and the specification now states the margins.
