@@ -9,9 +9,8 @@ and only faults that could be shown with a failing case were kept. Rows R1
 to R10 come from that reading and rows S1 to S3 from a second reading of
 the revised plan. Rows F1 to F9 come from the same kind of reading of the
 outline that the die area goal asks for, once the first layouts had shown
-its cost, rows T1 to T3 from a reading of the test modes' clocks and of
-the sign-off steps of release 1.0, and row P1 from a reading of the power
-at the sustained workload and of the change that it led to. Each fix is now part of the
+its cost, and rows T1 to T3 from a reading of the test modes' clocks and of
+the sign-off steps of release 1.0. Each fix is now part of the
 specification.
 
 The last column says whether the covering test or run has passed. The
@@ -20,8 +19,7 @@ the case inside the run in quotes where one is named. The bench results are
 from the sign-off bench check on the frozen RTL (commit 234df1f) with the
 bench of commit 665639d. Rows R1 to S3 were closed on the layouts of
 commit a8e1e45; rows F1 to F9 on the release build of the new outline
-(runs/release.rst), rows T1 to T3 on that of release 1.1, and row P1 on
-that of release 1.2.
+(runs/release.rst), rows T1 to T3 on that of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -345,27 +343,6 @@ that of release 1.2.
        the message); ``make signoff`` and ``make signoff
        SIGNOFF_FLAGS=--release`` from clean checkouts (runs/release.rst)
      - passed
-   * - P1
-     - At the sustained workload the register files' Liberty power was
-       51.7 of the 78.5 mW that the macros' fixed figures leave, nearly all
-       of it at their read clocks, since every probe read all eight banks
-       of its line. In the workload run a line held about four entries, so
-       many of the words read were empty slots.
-     - medium
-     - Each line has a flag that an insert into slot 5, 6 or 7 sets, and a
-       probe reads banks 5 to 7 only for a flagged line; an unread bank
-       returns an empty word. Reading the change: entries are added only at
-       the first empty slot and removed only by a sweep or clear of the
-       whole line, so the valid slots are always the first ones; a flag read
-       in the cycle of its own update is stale as the bank data is, and the
-       two-deep merge covers both; MBIST leaves the flags alone and the
-       clear after it resets them, as the clear after reset does. A count of
-       entries a line (384 flops) would have read 27% fewer words but took
-       the partition to 56% utilization against 52%.
-     - every bench run on RTL and on the final netlists (``test=random``,
-       ``test=hazards``, ``test=workload`` among them); sign-off's power
-       check (runs/power_recovery.rst)
-     - passed: 16% fewer bank reads
 
 One smaller fault was fixed without a row. The die height in the first cut
 did not add up from its parts, and the specification now states the margins.

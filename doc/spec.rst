@@ -46,9 +46,8 @@ The top level's units, in data-flow order:
 
 Each partition contains ``hacc_slice_in`` (input register), ``hacc_probe``
 (the probe pipeline), ``hacc_table`` (eight bank wrappers with their MBIST
-muxes, and the deep-line flags), ``hacc_slice_drain`` (the drain sweep and
-the table clear) and ``hacc_slice_mbist`` (a March engine on all eight
-banks).
+muxes), ``hacc_slice_drain`` (the drain sweep and the table clear) and
+``hacc_slice_mbist`` (a March engine on all eight banks).
 
 Clocks, modes and resets
 ------------------------
@@ -180,14 +179,13 @@ reach the far slices in one cycle.
 Probe pipeline
 --------------
 
-A probe reads one line, the same address in the banks that can hold the
-line's entries. In the next cycle the eight IDs are compared with the
-posting's ID, the first match or else the lowest-numbered empty slot is
-selected, and the new word is registered for the write. A posting that hits
-an entry updated in the cycle before must see the new score, so compare, add
-and select form a one-cycle loop. To make it fit we add the increment to all
-eight slot scores in parallel with the compare and select one of the sums
-afterwards. Scores saturate at 2^31-1.
+A probe reads one line, the same address in all eight banks. In the next cycle
+the eight IDs are compared with the posting's ID, the first match or else the
+lowest-numbered empty slot is selected, and the new word is registered for the
+write. A posting that hits an entry updated in the cycle before must see the
+new score, so compare, add and select form a one-cycle loop. To make it fit we
+add the increment to all eight slot scores in parallel with the compare and
+select one of the sums afterwards. Scores saturate at 2^31-1.
 
 A probe compares in the cycle after the edge that sampled its read address.
 Two writes to the line can be missing from the bank data at that point. One
@@ -199,24 +197,6 @@ one ID follow each other, the second takes the score from the first one's
 write register and not from the bank. With this two-deep merge no probe works
 on a stale line, and no result depends on what the macro returns for a read
 and a write to one address in one cycle.
-
-Entries are added only within a query, each at the first empty slot, and a
-sweep or clear empties whole lines, so the valid entries of a line are always
-its first slots. A probe therefore reads banks 0 to 4 of its line, and banks
-5 to 7 only when the line is deep: each line has a flag
-(``hacc_deep_lines``) that an insert into slot 5, 6 or 7 sets and a sweep or
-clear of the line resets, in the cycle in which the banks take the write. A
-bank that is not read returns its word as empty. A flag read in the cycle of
-its own update is stale in the way that the bank data is, and the merge above
-covers both. For example, a line with five entries is read from banks 0 to
-4, and a posting that inserts into slot 5 sets the flag; a posting of another
-ID to that line one cycle later still reads banks 0 to 4 and finds slot 5 in
-the write register, and the next one reads all eight banks. At the sustained
-workload the banks read 16% fewer words than when every probe read all eight
-(the workload run, 169,411 against 201,856 bank reads). A count of the
-entries in each line would save more (27%), but its 384 flops and their
-select took the partition to 56% utilization against the 52% that the
-floorplan is built for, and the flag takes 128.
 
 If the line holds the ID or an empty slot, the new word is written. If the
 line is full without a match, the posting goes back to the read stage with the
@@ -373,8 +353,8 @@ the register files (below).
 Each register file port is clocked through a clock gate of its own, which
 passes an edge only in a cycle that reads or writes that port. The register
 file's Liberty charges its clock pins on every edge, about 2.2 mW a port at
-800 MHz, and a probe reads the banks that hold its line's entries but writes
-only one of them. The banks are idle in test mode, since ``test_mode`` holds their
+800 MHz, and a probe reads all eight banks of a line but writes only one of
+them. The banks are idle in test mode, since ``test_mode`` holds their
 enables low, so these gates have their test enable tied low and leave the
 banks unclocked in shift and capture.
 

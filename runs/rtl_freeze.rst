@@ -58,26 +58,3 @@ specification fixes (bench record, Mutants and coverage). A reset in test
 mode leaves the tables as they were, since the banks are idle there; the
 interface now requires ``rst_n`` after ``test_mode`` falls rather than a
 change of the RTL.
-
-Changes after the freeze
-------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Commit
-     - Change
-     - Reason
-   * - f9042fb, then 6c63346 (``rtl/`` tree ``4b3d9dd``)
-     - Deep-line flags (``hacc_deep_lines`` in ``hacc_table``): a probe
-       reads banks 0 to 4, and 5 to 7 only for a line that has held an
-       entry there since its last sweep or clear; a bank left unread
-       returns an empty word. The probe's write register carries whether
-       the write is an insert. The first version (f9042fb) kept a count of
-       entries a line and took the partition to 56% utilization.
-     - Sign-off's power report of release 1.1: the register files drew
-       51.7 of the 78.5 mW that the macros' fixed figures leave, nearly all
-       at their read clocks, and every probe read all eight banks while a
-       line held about four entries (runs/power_recovery.rst, design review
-       row P1). The ports, the function and the bench are unchanged; the
-       bench, coverage, mutants and equivalence pass on the new RTL.
