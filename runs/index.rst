@@ -341,3 +341,37 @@ probe.
      - overflow in two trials
      - 
      - 
+   * - :doc:`power_recovery`, fewer bank reads (count of entries a line)
+     - f9042fb
+     - hacc_slice
+     - sign-off
+     - +39.4
+     - 0
+     - +18.1
+     - 50 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - 1,069 (utilization 56.3%, over the floorplan's 52%)
+   * - :doc:`power_recovery`, deep-line flag with the parted north strip
+       (branch power-deep-lines)
+     - 5101bd7
+     - both
+     - sign-off (slack, electrical and clocks at the top; all checks at
+       the partition, mutants failed)
+     - partition +98.0, top +55.2
+     - 0
+     - partition +15.8, top +6.4
+     - partition 92, top 234 tracks over the adjusted capacity, all with
+       free tracks
+     - 0
+     - partition 894, top 4,824
+   * - :doc:`power_recovery`, parted north strip on release 1.1's
+       partition (branch top-north-strip)
+     - 786041f
+     - hacc_top
+     - sign-off slack, electrical and clocks; project's checks
+     - +32.4
+     - 0
+     - +3.3
+     - 151 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - 4,892 (phase gap 1,491.6 ps, failed)

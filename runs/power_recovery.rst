@@ -1,14 +1,231 @@
-Power and area recovery: where the power and the buffers go
-===========================================================
+Power and area recovery
+=======================
 
-A first reading for the recovery job, on the layouts of release 1.1 (the
-record run of ``make signoff-record``, commit 51ad7e6) and on trial
-layouts of the top. Nothing here is in a release; the trials were judged
-at global route and, for the one that got that far, by sign-off's slack
-and electrical checks alone.
+Two changes were built and signed off for the recovery job, and neither
+is in a release yet: main keeps the RTL and layouts of release 1.1.
+
+- Fewer bank reads: each table line has a deep-line flag, and a probe
+  reads banks 5 to 7 only for a flagged line. With the parted north strip
+  below, both levels passed every sign-off check but the partition's
+  mutants, which the bench, locked for this job, does not reach (branch
+  ``power-deep-lines``, commit 5101bd7).
+- The top's north strip parted at the drain merge. On the partition of
+  release 1.1 the top passed sign-off's slack, electrical and clock checks
+  but failed the project's shift phase check by 8.4 ps (branch
+  ``top-north-strip``, commit 786041f).
+
+Release 1.1's figures below are from its record run (commit 51ad7e6), the
+others from the runs named.
 
 Power at the sustained workload
 -------------------------------
+
+.. list-table:: Sign-off's power check at TT
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - Deep-line flag (branch power-deep-lines)
+   * - a partition: register files' Liberty power
+     - 12.93 mW
+     - 11.11 mW
+   * - a partition, with the fixed 12.0 mW of its register files
+     - 26.22 mW
+     - 24.35 mW
+   * - the top's own instances (spill RAMs' Liberty power among them)
+     - 21.61 mW
+     - not run on that top
+   * - the block less the macros' fixed figures (49.6 mW)
+     - 78.5 mW
+     - about 71.0 mW with release 1.1's top figure (-9.5%)
+
+The job's target is 70.6 mW or less for the last row. Of the 78.5 mW,
+56.3 mW is the macros' own Liberty power, nearly all at the register
+files' read clocks, which Liberty charges on every edge, so the target
+needs fewer bank reads; the top's cells and wires are about 22 mW.
+
+Fewer bank reads
+~~~~~~~~~~~~~~~~
+
+Every probe reads the same line from all eight banks. At the sustained
+workload a line holds about four entries, and entries fill a line from
+slot 0 up, so many of those words are empty slots. Two changes of the RTL
+were built, each with the bench unchanged and passing on the RTL and on
+the final netlists; the power report above is their reason.
+
+.. list-table:: Bank reads in the workload run (``test=workload``, counted in a copy of the bank wrapper with edge counters, all four partitions)
+   :header-rows: 1
+
+   * - RTL
+     - Bank reads
+     - Bank writes
+     - Partition utilization (routed)
+     - Partition sign-off
+   * - release 1.1, every bank read
+     - 201,856
+     - 25,440
+     - 51.5%
+     - PASS, 26.22 mW
+   * - count of entries a line (3 bits, 384 flops), commit f9042fb
+     - 147,146
+     - 25,440
+     - 56.3%
+     - every check passed (record aside), 23.10 mW, setup +39.4 ps, hold
+       +18.1 ps
+   * - deep-line flag (1 bit, 128 flops), commit 6c63346
+     - 169,411
+     - 25,440
+     - 53.3%
+     - every check but the mutants passed, 24.35 mW, setup +98.0 ps, hold
+       +15.8 ps
+
+The count's 384 flops and their select took the partition to 56.3%
+utilization, against the 52% (within 2 points) that the floorplan holds
+on a die that the area goal keeps at 6,323 um2. The flag (``hacc_deep_lines``:
+an insert into slot 5, 6 or 7 sets it, a sweep or clear of the line resets
+it, and a probe reads banks 5 to 7 only for a flagged line) kept 16% of the
+reads off at 53.3%, with its flops in the south of the partition's spine
+and 15% of the tracks held back from global routing (at 10% the detailed
+router left about 300 faults where the waist crosses the inner bank
+columns). Its partition failed sign-off's mutants check, 24 of 30 caught
+against 85%: five survivors change the flags' write select or force a
+bank's read enable, and no bench run told them apart. Two of them only
+read more banks than needed, which no functional test can see; the others
+drop a flag, so that a later posting would miss an entry in slot 5 to 7.
+A test that fills a line past slot 5 and then hits those entries is the
+step before the change can be released, and the bench is locked for this
+job.
+
+Clock gates
+~~~~~~~~~~~
+
+``make clock-power`` reads each level's sign-off run and gives its own
+power by part and the share of cycles each clock gate is open. In the
+partition of release 1.1 every bank read gate is open on 59% of the cycles
+and every write gate on 7%; the probe's compare and write gates on half of
+them, its spill gate never in this workload. With the deep-line flag the
+read gates of banks 0 to 4 were open on 57 to 39% of the cycles and those
+of banks 5 to 7 on 28 to 20%. The clock tree and its gates are 1.5% of the
+partition's own power. No ungated register group with a large share was
+found, so no gate was added; the bank gates keep their early branch.
+
+The top's north strip
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's north strip has one fence over both sides of the drain merge.
+With the deep-line partition's views the placer split the ingress and the
+hash units across the merge, and their one-cycle paths from the post_*
+pins through the hash back into the ingress's credits crossed it: setup
+-180 ps at placement and -172 ps at global route. A dozen gates of the
+top's own logic stood in the side columns, outside every exclusive fence,
+and one path from the configuration to the MBIST sequencer crossed the
+die twice. Parted at the merge (west of it, under the post_* pins, the
+ingress, the hash units, the crossbar's sources, the configuration and the
+top's own gates; east of it the MBIST units and the reset synchronizers),
+the repair needed fewer buffers, hold buffers most of all:
+
+.. list-table:: hacc_top, buffers and inverters by cause (``make buffer-causes``), count and area in um2
+   :header-rows: 1
+
+   * - Cause
+     - Release 1.1
+     - Parted strip, release 1.1's partition
+     - Parted strip, deep-line partition
+   * - through-bus repeaters
+     - 1,632 (190.4)
+     - 1,632 (190.4)
+     - 1,632 (190.4)
+   * - port buffers
+     - 1,685 (123.4)
+     - 1,679 (122.7)
+     - 1,685 (124.5)
+   * - clock tree
+     - 606 (116.3)
+     - 460 (101.4)
+     - 686 (109.8)
+   * - setup and electrical repair
+     - 10,934 (1,123.1)
+     - 9,533 (897.4)
+     - 9,294 (854.9)
+   * - hold repair
+     - 4,333 (327.8)
+     - 3,098 (231.0)
+     - 2,492 (187.9)
+   * - from synthesis
+     - 3,837 (179.9)
+     - 3,825 (177.9)
+     - 3,862 (178.5)
+   * - all buffers and inverters
+     - 23,027 (2,061.1)
+     - 20,227 (1,720.7)
+     - 19,651 (1,646.0)
+   * - logic cells
+     - 37,609 (5,254.8)
+     - 34,549 (4,891.7)
+     - 34,137 (4,824.1)
+   * - hold buffers, share of logic area
+     - 6.24%
+     - 4.72%
+     - 3.89%
+   * - sign-off setup / hold (worst mode and corner)
+     - +57.1 / +4.1 ps
+     - +32.4 / +3.3 ps
+     - +55.2 / +6.4 ps
+   * - shift phase gap at SS (project's check, limit 1.5 ns)
+     - 1,633.9 ps
+     - 1,491.6 ps, failed
+     - 1,521.9 ps
+
+.. list-table:: hacc_top, hold buffers by class (``make hold-classes``)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1
+     - Parted strip, release 1.1's partition
+     - Parted strip, deep-line partition
+   * - port paths, ``feat_in``
+     - 1,546
+     - 1,647
+     - 1,209
+   * - port paths, ``post_data``, ``post_valid``, ``cand_ready``
+     - 445
+     - 513
+     - 521
+   * - scan paths in shift
+     - 1,719
+     - 895
+     - 726
+   * - registers, clk to clk
+     - 623
+     - 43
+     - 36
+
+On release 1.1's partition the parted strip's shift phases failed the
+project's check: phase 1 reached slice 0's clock mux from a BUFx3 of the
+repair in the west side column, and came about 280 ps after phase 2 at
+SS, so the gap from phase 1 to phase 2 was 1,491.6 ps against 1,500. The
+other three phases reach their muxes from strong repair buffers straight
+below them in the south strip. The phases are data nets in the flow's
+constraints, so the repair buffers them like data; giving each phase net
+a driver of its own below its mux is the fix to try. With that layout the
+top's hold was +3.3 ps (paths into the configuration's response
+registers). Aimed at +2 ps instead of -1 ps, the hold repair gave hold
++6.6 ps at global route but 5,522 hold buffers (7.4%) and 22,651 buffers
+and inverters, which gives the cut back.
+
+The job's target for the top was 15,500 buffers and inverters or fewer;
+the best figure reached is 19,651 (15% under release 1.1), and the target
+stays missed. The setup and electrical repair is still the largest cause:
+the crossbar's slot words run to all four queues along the strip (fanout
+27, about 200 um), the through-bus's first hop crosses the first partition
+(about 95 um from the first stage's output inverter), and the partitions'
+drain and spill streams run up to 150 um to the merge.
+
+Release 1.1: where the power and the buffers went
+--------------------------------------------------
+
+Power at the sustained workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's power check (``test=workload``, TT) sums each instance's power
 from Liberty and the activity of the run, and adds each macro's fixed
@@ -55,7 +272,7 @@ of the cells and wires, or fewer clock edges at the register files, which
 the RTL decides.
 
 The top's repair, by source and sink unit
------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make repair-nets`` (flow/checks/repair_nets.tcl) follows each driver
 that repair did not add (cells, partition and macro outputs, input ports)
@@ -152,3 +369,71 @@ misses went with the hold and slew margins of the repair, at the price of
 hold buffers over the aim. The through-bus
 wants a stronger launch driver in its first stage's fence, and ``scan_en``
 a tree of larger buffers.
+
+Trial layouts of the top on the new partitions
+----------------------------------------------
+
+Each rebuilt the top from synthesis at 8 threads on the views of the
+partition named (count: the count of entries a line; flag: the deep-line
+flag; both in the section above); the top's synthesis reads the partition's timing view, so
+a new partition gives a new top netlist. Sign-off figures are from its
+slack, electrical and clocks checks alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, top change
+     - Result
+   * - count of entries a line; release 1.1 flow
+     - global route setup -6.1 ps, hold -6.5 ps; routed 21,249 buffers and
+       inverters (hold 4,462); sign-off setup +39.2 ps, hold +6.1 ps. Not
+       taken: the partition's utilization (56.3%)
+   * - count; the extraction rules in every step (as in the release 1.1
+       trials)
+     - global route setup -92.3 ps: the repair had built the crossbar's
+       slot words as chains of ten BUFx2, priced by the rules as upper-layer
+       wires, and their launch registers came 140 ps after the capture
+       ones; 19,591 buffers and inverters routed. Not taken
+   * - count; the through-bus's first stage one tree level earlier (the
+       tree buffer above its 19 leaf buffers taken out)
+     - ``feat_in`` hold buffers 1,514 to 1,495, all hold buffers 4,462 to
+       4,755: the 19 leaves then hung on one net along the 150 um column,
+       their input slew rose and each leaf took 63 ps at FF, so the stage
+       was not earlier. Not taken
+   * - count; the same with the leaves on BUFx24
+     - each leaf 101 ps at FF; ``feat_in`` hold buffers 2,340. Not taken
+   * - deep-line flag; release 1.1 flow
+     - placement setup -179.9 ps (configuration to MBIST sequencer through
+       top-level gates in both side columns), global route -171.7 ps
+   * - flag; the top's own gates fenced in the north strip
+     - placement -736 ps: the ingress east of the merge, the hash units west
+   * - flag; the ingress and the top's gates west of the merge, the rest
+       east
+     - global route -191.8 ps, from post_data through the hash units (east)
+       back into the ingress's credits
+   * - flag; the ingress and the hash units west, the rest east
+     - global route setup +30.1 ps, hold +2.3 ps; 21,419 buffers and
+       inverters; sign-off hold +2.8 ps at FF, under the +5 ps floor. Not
+       taken
+   * - flag; the ingress, the hash units, the crossbar's sources, the
+       configuration and the top's gates west, the rest east
+     - placement +91.5 ps; global route setup +8.1 ps, hold +4.7 ps;
+       19,651 buffers and inverters (hold 2,492, 3.9%); sign-off setup
+       +55.2 ps, hold +6.4 ps; the project's checks passed (flat timing
+       setup +43.8 ps, hold +6.3 ps; phase gap 1,521.9 ps at SS). Held
+       back: the partition failed the mutants
+   * - release 1.1's partition; the same parted strip
+     - placement -9.1 ps; global route setup +1.4 ps, hold -0.3 ps;
+       20,227 buffers and inverters (hold 3,098, 4.7%); sign-off setup
+       +32.4 ps, hold +3.3 ps; shift phase gap 1,491.6 ps at SS, which
+       fails the project's check
+   * - release 1.1's partition; the parted strip with the hold repair
+       aimed at +2 ps
+     - global route setup +4.5 ps, hold +6.6 ps; 22,651 buffers and
+       inverters (hold 5,522, 7.4%). Not taken
+
+The top's results move a great deal with small changes of its netlist or
+floorplan: the same flow gave -6.1 ps and -171.7 ps at global route on two
+partitions whose views differ only in their timing. The parted north strip
+keeps the units of each one-cycle path on one side of the merge, which
+the single fence did not.

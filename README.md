@@ -30,6 +30,14 @@ constraints now pass, and the top's second hold pass is gone
 runs/signoff_hacc_slice.txt and runs/signoff_hacc_top.txt. Release 1.0 is
 recorded in runs/release.rst as well.
 
+The power and area recovery that follows release 1.1 is not in a release
+yet. Two changes were built and signed off and are kept on branches:
+fewer register-file reads (branch `power-deep-lines`, with the top's north
+strip parted at the drain merge) passed every check but the partition's
+mutants, and the parted north strip alone (branch `top-north-strip`)
+failed the project's shift phase check by 8.4 ps. runs/power_recovery.rst
+gives both, and What is open says what each still needs.
+
 ## Targets and results
 
 | Target | Limit | Measured | Status |
@@ -61,19 +69,37 @@ recorded in runs/release.rst as well.
 
 - The top's hold slack at sign-off is +4.1 ps (func, shift and capture at
   FF, a scan path into the configuration rows), against +5.7 ps in release
-  1.0, whose second hold pass had padded it; the limit is 0.
+  1.0, whose second hold pass had padded it; the limit is 0 and the power
+  recovery job's floor +5 ps. The layout of the branch `power-deep-lines`
+  gives +6.4 ps.
 - Hold buffers at the top come to 6.24% of its logic area against the
   project's aim of 6% (limit 8%): the through-bus's 544 inputs, with no
   minimum input delay, take 1,546 delay cells (runs/phase_clocks.rst).
+  The layout of the branch `power-deep-lines` gives 3.89%.
 - The hand-off check compares port slacks within 0.003 ps of rounding and
   two steps of the timer's single-precision times at twice the longest
   period (0.0101 ps at the top, 0.0034 to 0.0066 ps at the partition); the
   test modes' outputs of phase 3 differ by up to 0.004 ps at FF, which is
   the timer's float step at 16 ns (runs/phase_clocks.rst).
-- Power and area recovery has only begun: runs/power_recovery.rst gives
-  where the power and the top's buffers go and the trial layouts, none in
-  the release. Of the 78.5 mW that is not a macro's fixed figure, 56.3 mW
-  is the macros' own Liberty power (the register files' clock pins).
+- Power at the sustained workload is 128.1 mW; less the macros' fixed
+  figures 78.5 mW, against the power recovery job's target of 70.6 mW,
+  which is missed. Of the 78.5 mW, 56.3 mW is the macros' own Liberty
+  power, nearly all at the register files' read clocks. The branch
+  `power-deep-lines` reads banks 5 to 7 only for a line that has held an
+  entry there (16% fewer bank reads, 24.35 mW a partition against 26.22,
+  about 71 mW for the block with release 1.1's top figure). Its partition
+  passed every sign-off check but the mutants (24 of 30 caught against
+  85%), since no bench run tells five of its mutants apart, and the bench
+  was kept locked for this job: a test that fills a line past slot 5 and
+  then hits those entries comes first.
+- The top's buffers and inverters are 23,027 against the job's target of
+  15,500. The parted north strip cut them to 19,651 with the deep-line
+  partition and 20,227 with release 1.1's, hold buffers most of all; with
+  release 1.1's partition the repair drove phase 1 to slice 0's clock mux
+  from a BUFx3 in the west side column and the phase gap fell to
+  1,491.6 ps (limit 1.5 ns). The setup and electrical repair of the
+  crossbar's slot words, the through-bus's first hop and the partitions'
+  streams to the merge is the largest cause of buffers.
 - Two mutants at the top and the partition's listed ones survive. None
   changes anything that the specification fixes; runs/bench.rst gives
   each reason.
