@@ -205,9 +205,14 @@ project's check: phase 1 reached slice 0's clock mux from a BUFx3 of the
 repair in the west side column, and came about 280 ps after phase 2 at
 SS, so the gap from phase 1 to phase 2 was 1,491.6 ps against 1,500. The
 other three phases reach their muxes from strong repair buffers straight
-below them in the south strip. The phases are data nets in the flow's
-constraints, so the repair buffers them like data; giving each phase net
-a driver of its own below its mux is the fix to try. With that layout the
+below them in the south strip. The phase generator stood at the east end
+of the south strip, so phase 1 ran the width of the die along it and up
+the west side column through a dozen small repair buffers. With the
+generator in a fence at the middle of the strip the smallest gap is
+1,673.2 ps at SS (1,633.9 ps in release 1.1); that layout's remaining
+misses are small (hold +2.5 ps at sign-off, one slew pin 12 ps over, flat
+hold -1.5 ps on two ends), the kind that a repair on the routed database
+mends, and that repair stage is the next step (trial table below). With that layout the
 top's hold was +3.3 ps (paths into the configuration's response
 registers). Aimed at +2 ps instead of -1 ps, the hold repair gave hold
 +6.6 ps at global route but 5,522 hold buffers (7.4%) and 22,651 buffers
@@ -431,6 +436,15 @@ slack, electrical and clocks checks alone.
        aimed at +2 ps
      - global route setup +4.5 ps, hold +6.6 ps; 22,651 buffers and
        inverters (hold 5,522, 7.4%). Not taken
+   * - release 1.1's partition; the parted strip, and the phase generator
+       in a fence at the middle of the south strip (branch
+       top-north-strip, commit 89c459f)
+     - placement +99.4 ps; global route setup -9.0 ps, hold +0.3 ps;
+       19,750 buffers and inverters (hold 2,433, 3.63%); phase gap
+       1,673.2 ps at SS (all phases pass); sign-off setup +36.1 ps, hold
+       +2.5 ps, one pin over the slew limit (``u_spill/load_slew32403/A``,
+       332 ps against 320); flat timing hold in func at FF -1.5 ps on
+       2 ends, which fails the project's check
 
 The top's results move a great deal with small changes of its netlist or
 floorplan: the same flow gave -6.1 ps and -171.7 ps at global route on two

@@ -97,9 +97,15 @@ gives both, and What is open says what each still needs.
   partition and 20,227 with release 1.1's, hold buffers most of all; with
   release 1.1's partition the repair drove phase 1 to slice 0's clock mux
   from a BUFx3 in the west side column and the phase gap fell to
-  1,491.6 ps (limit 1.5 ns). The setup and electrical repair of the
-  crossbar's slot words, the through-bus's first hop and the partitions'
-  streams to the merge is the largest cause of buffers.
+  1,491.6 ps (limit 1.5 ns). With the phase generator in a fence at the
+  middle of the south strip (branch `top-north-strip`, commit 89c459f) the
+  gap is 1,673.2 ps, buffers and inverters 19,750 and hold buffers 3.63%,
+  but hold is +2.5 ps at sign-off and -1.5 ps in the flat timing at FF
+  and one pin is 12 ps over the slew limit: a scripted repair of the
+  routed database for such last misses is the step before a release.
+  The setup and electrical repair of the crossbar's slot words, the
+  through-bus's first hop and the partitions' streams to the merge is the
+  largest cause of buffers.
 - Two mutants at the top and the partition's listed ones survive. None
   changes anything that the specification fixes; runs/bench.rst gives
   each reason.
