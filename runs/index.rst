@@ -375,3 +375,14 @@ probe.
      - 151 tracks over the adjusted capacity, all with free tracks
      - 0
      - 4,892 (phase gap 1,491.6 ps, failed)
+   * - :doc:`power_recovery`, parted north strip and the phase generator
+       at the middle of the south strip (branch top-north-strip)
+     - 89c459f
+     - hacc_top
+     - sign-off slack, electrical and clocks; project's checks
+     - +36.1
+     - 0
+     - +2.5 (flat timing -1.5)
+     - 197 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - 4,797 (one slew pin 12 ps over)
