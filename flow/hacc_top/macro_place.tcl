@@ -96,6 +96,20 @@ $east_bank setPlacementStatus FIRM
 # the top's under the clk port (clock_muxes.tcl), and only the scan phases,
 # at 10 ns, now cross the die.
 #
+# The north strip is parted at the drain merge. West of it, under the
+# post_* pins, the fence named ingress holds the ingress, the hash units,
+# the crossbar's sources and the configuration, which form one-cycle paths
+# from the posting pins through the hash back into the ingress's credits
+# and out to the queues. East of it stay the MBIST units and the reset
+# synchronizers. With one fence over both sides the placer split the
+# ingress and the hash units between them in some layouts, and their paths
+# crossed the merge (-180 ps at placement, -172 ps at global route); with
+# the ingress alone in the west, -192 ps at global route from post_data
+# through the hash. The top's own gates (a dozen that combine the units'
+# ready and idle levels) join the west side too. Unfenced, they could stand
+# only outside the exclusive fences, in the side columns, and one path from
+# the configuration registers to the MBIST sequencer crossed the die twice.
+#
 # Soft blockages keep global placement out of the channels and the side
 # columns' room between the bus stages and the partitions, while repair can
 # still use them.
@@ -134,17 +148,18 @@ set unit_fences {
   u_test/u_rst_sync*/*   north_strip
   u_test/u_mbist_seq/*   north_strip
   u_test/*               south_strip
-  u_ingress/*            north_strip
-  u_hash*/*              north_strip
+  u_ingress/*            ingress
+  u_hash*/*              ingress
   u_crossbar/u_queue0/*  queue0
   u_crossbar/u_queue1/*  queue1
   u_crossbar/u_queue2/*  queue2
   u_crossbar/u_queue3/*  queue3
-  u_crossbar/*           north_strip
+  u_crossbar/*           ingress
   u_spill/*              merge
   u_drain/*              merge
-  u_config/*             north_strip
+  u_config/*             ingress
   u_feat_pipe/*          feat
+  _*_                    ingress
 }
 foreach {pattern fence_name} $unit_fences {
   set members($fence_name) {}
@@ -241,8 +256,8 @@ set merge_x0 [expr {$die_width / 2 - $merge_width / 2}]
 set merge_x1 [expr {$die_width / 2 + $merge_width / 2}]
 fence merge [list [list $merge_x0 $band_top $merge_x1 $core_top] \
   [list $stem_x0 $slice_top $stem_x1 $band_top]] $members(merge)
-fence north_strip [list [list $north_x0 $band_top $merge_x0 $core_top] \
-  [list $merge_x1 $band_top $north_x1 $core_top]] $members(north_strip)
+fence ingress [list [list $north_x0 $band_top $merge_x0 $core_top]] $members(ingress)
+fence north_strip [list [list $merge_x1 $band_top $north_x1 $core_top]] $members(north_strip)
 
 for {set k 0} {$k < 3} {incr k} {
   soft_blockage [expr {[slice_x $k] + $slice_width}] $slice_y [slice_x [expr {$k + 1}]] $slice_top
