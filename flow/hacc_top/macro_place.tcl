@@ -147,6 +147,7 @@ set unit_fences {
   u_test/u_spill_mbist/* north_strip
   u_test/u_rst_sync*/*   north_strip
   u_test/u_mbist_seq/*   north_strip
+  u_test/u_phase_gen/*   phase_gen
   u_test/*               south_strip
   u_ingress/*            ingress
   u_hash*/*              ingress
@@ -223,8 +224,16 @@ set east_edge [expr {$die_width - $core_margin - $stage_width}]
 fence feat_stage1 [list [list $core_margin $slice_y $west_edge $slice_top]] $west_cells
 fence feat_stage2 [list [list $east_edge $slice_y [expr {$die_width - $core_margin}] $slice_top]] \
   $east_cells
-fence south_strip [list [list $core_margin $core_margin [expr {$die_width - $core_margin}] $slice_y]] \
-  $members(south_strip)
+# The phase generator stands in the middle of the south strip. Placed at
+# its east end, it sent phase 1 the width of the die along the strip and up
+# the west side column through a dozen small repair buffers, about 280 ps
+# after phase 2 at SS, and the gap from phase 1 to phase 2 fell to
+# 1,491.6 ps.
+set phase_x0 [expr {$die_width / 2 - 20.0}]
+set phase_x1 [expr {$die_width / 2 + 20.0}]
+fence phase_gen [list [list $phase_x0 $core_margin $phase_x1 $slice_y]] $members(phase_gen)
+fence south_strip [list [list $core_margin $core_margin $phase_x0 $slice_y] \
+  [list $phase_x1 $core_margin [expr {$die_width - $core_margin}] $slice_y]] $members(south_strip)
 
 # The lower band of the north strip holds each slice's queue above its
 # partition, and the upper band the units between the pins and the queues.
