@@ -109,7 +109,7 @@ top-synth: $(TOP_BUILD)/synth.v
 
 # layout through placement
 TOP_LATER_HOOKS = $(addprefix $(TOP_FLOW)/,place_groute.tcl before_cts.tcl after_cts.tcl \
-  after_global_route.tcl hold_repair.tcl groute_report.tcl)
+  after_global_route.tcl hold_repair.tcl groute_report.tcl eco.tcl)
 TOP_FLOW_HOOKS = $(filter-out $(TOP_LATER_HOOKS),$(wildcard $(TOP_FLOW)/*.tcl)) \
   $(TOP_FLOW)/config.mk $(TOP_FLOW)/pin_order.cfg
 TOP_PLACE_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_FLOW_HOOKS)
@@ -233,11 +233,28 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route.sum
 	$(TOP_FLOW_MAKE) do-5_2_route
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
-$(TOP_BUILD)/stamps/final.sum: $(TOP_BUILD)/route.odb $(SLICE_VIEWS)/../final.gds top-always
+# Repair of the last hold and slew misses on the extracted wires of the
+# routed database, in ps and percent
+TOP_ECO_HOLD_MARGIN ?= 6
+TOP_ECO_SLEW_MARGIN ?= 10
+TOP_ECO_SLEW_LIMIT ?= 320
+
+$(TOP_BUILD)/stamps/eco.sum: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/hold_repair.tcl \
+  $(TOP_FLOW)/fences.tcl top-always
+	$(call top_stamp,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SLEW_LIMIT))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.sum
+	$(TOP_FLOW_MAKE) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  TOP_ECO_INPUT=$(TOP_BUILD)/route.odb TOP_ECO_OUTPUT=$@.new \
+	  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	  TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) run
+	mv $@.new $@
+
+$(TOP_BUILD)/stamps/final.sum: $(TOP_BUILD)/eco.odb $(SLICE_VIEWS)/../final.gds top-always
 	$(call top_stamp,)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/stamps/final.sum
-	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_2_route.odb
+	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_2_route.odb
 	cp $(TOP_BUILD)/cts.sdc $(TOP_RESULTS)/5_1_grt.sdc
 	$(TOP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report do-gds
