@@ -32,7 +32,9 @@ proc leaf_name {name} {
 # rebuilds cones of logic under the name remap. The tree builder buffers
 # the select of each copy that it makes of a clock mux or gate
 # (clkgate_enable), and those count with the clock tree, as do the delay
-# cells in front of the partitions' phases (phase_delay_).
+# cells in front of the partitions' phases (phase_delay_). The top's repair
+# on the routed database names the buffers that it puts after a weak
+# driver eco_slew, and they count with the electrical repair.
 set ::inserted_prefixes {
   clkgate_enable clock
   input        port
@@ -48,6 +50,7 @@ set ::inserted_prefixes {
   max_cap      setup
   max_length   setup
   wire         setup
+  eco_slew     setup
 }
 
 # Origin of an inserted cell from its name: {cause prefix}, or {} for a name
