@@ -15,16 +15,16 @@ hacc_slice,timed_endpoints,4988
 hacc_slice,wire_length_um,84428.1
 hacc_top,bench_cycles,8583
 hacc_top,bench_sustained_rate,3.269
-hacc_top,cell_area_um2,5254.81
+hacc_top,cell_area_um2,4802.01
 hacc_top,core_area_um2,55491.9
 hacc_top,die_area_um2,57771.7
 hacc_top,excepted_endpoints,3204
 hacc_top,exceptions,22
-hacc_top,hold_slack_ns,0.004076
+hacc_top,hold_slack_ns,0.005622
 hacc_top,max_delays_ns,11.25
 hacc_top,period_ns,1.25
-hacc_top,power_mw,128.078
-hacc_top,setup_slack_ns,0.05708
-hacc_top,synth_cells,18337
+hacc_top,power_mw,126.835
+hacc_top,setup_slack_ns,0.033865
+hacc_top,synth_cells,18336
 hacc_top,timed_endpoints,38084
-hacc_top,wire_length_um,914255
+hacc_top,wire_length_um,838526
