@@ -9,7 +9,8 @@ and only faults that could be shown with a failing case were kept. Rows R1
 to R10 come from that reading and rows S1 to S3 from a second reading of
 the revised plan. Rows F1 to F9 come from the same kind of reading of the
 outline that the die area goal asks for, once the first layouts had shown
-its cost, and rows T1 to T3 from a reading of the test modes' clocks and of
+its cost, row F10 from a later reading of the top's north and south
+strips, and rows T1 to T3 from a reading of the test modes' clocks and of
 the sign-off steps of release 1.0. Each fix is now part of the
 specification.
 
@@ -19,7 +20,8 @@ the case inside the run in quotes where one is named. The bench results are
 from the sign-off bench check on the frozen RTL (commit 234df1f) with the
 bench of commit 665639d. Rows R1 to S3 were closed on the layouts of
 commit a8e1e45; rows F1 to F9 on the release build of the new outline
-(runs/release.rst), rows T1 to T3 on that of release 1.1.
+(runs/release.rst), rows T1 to T3 on that of release 1.1, and row F10 on
+the record run of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +299,24 @@ commit a8e1e45; rows F1 to F9 on the release build of the new outline
        pins.
      - sign-off setup of the top
      - passed: top setup +24.8 ps at sign-off
+   * - F10
+     - The north strip's units stood in one fence over both sides of the
+       drain merge, free to go to either side, and the top's own dozen
+       gates in no fence, so only in the side columns. On a partition whose
+       views changed only in their timing, the placer split the ingress and
+       the hash units across the merge, whose one-cycle paths run from the
+       post_* pins through the hash into the ingress's credits (-172 ps at
+       global route). The phase generator stood at one end of the south
+       strip, and phase 1 reached slice 0's mux about 280 ps after phase 2
+       (gap 1,491.6 ps against 1,500).
+     - high
+     - The strip is parted at the merge: the ingress, the hash units, the
+       crossbar's sources, the configuration and the top's own gates west
+       of it, the MBIST units and reset synchronizers east. The phase
+       generator stands at the middle of the south strip. A repair stage on
+       the routed database mends the last hold and slew misses.
+     - sign-off of the top; the project's phase check
+     - passed: phase gap 1,673.2 ps; top setup +33.9 ps, hold +5.6 ps
    * - T1
      - The tree builder copies each domain's clock mux near its loads, and
        registers behind the top's mux and behind its copy see phase 0 about

@@ -380,7 +380,7 @@ above.
      - IR VSS (%)
      - Where measured
    * - sustained workload
-     - 128.1 (26.2 a partition)
+     - 126.8 (26.2 a partition)
      - 1.55 (1.46 + 0.09)
      - 1.34 (1.23 + 0.11)
      - sign-off power and IR of both levels

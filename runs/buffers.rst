@@ -137,3 +137,14 @@ hold repair after global routing (one pass, with ``clk`` alone): its
 buffers and inverters come to 23,027 (2,061.1 um2), with hold buffers
 4,333 (327.8 um2, 6.24% of its logic area) and every other cause as above;
 hold buffers by class, old against new, are in runs/phase_clocks.rst.
+
+Release 1.2
+-----------
+
+Release 1.2 parts the top's north strip at the drain merge, centres the
+phase generator in the south strip and adds a repair on the routed
+database. The top's buffers and inverters come to 19,854 (1,618.8 um2),
+with setup and electrical repair 9,694 (855.6 um2) and hold buffers 2,536
+(180.0 um2, 3.75% of its logic area). The partition is unchanged. The
+tables by cause and by class, old against new, are in
+runs/power_recovery.rst.

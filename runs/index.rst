@@ -386,3 +386,15 @@ probe.
      - 197 tracks over the adjusted capacity, all with free tracks
      - 0
      - 4,797 (one slew pin 12 ps over)
+   * - :doc:`power_recovery`, release 1.2: parted north strip, centred
+       phase generator and the repair on the routed database (record run)
+     - f3b444a
+     - hacc_top
+     - sign-off (record)
+     - +33.9
+     - 0
+     - +5.6
+     - 197 tracks over the adjusted capacity at global route, all with
+       free tracks
+     - 0
+     - 4,802

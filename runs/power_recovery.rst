@@ -1,21 +1,17 @@
 Power and area recovery
 =======================
 
-Two changes were built and signed off for the recovery job, and neither
-is in a release yet: main keeps the RTL and layouts of release 1.1.
+Release 1.2 changes the top alone: its north strip is parted at the drain
+merge, the phase generator stands in a fence at the middle of the south
+strip, and a repair stage on the routed database mends the last hold and
+slew misses. The partition and the RTL are those of release 1.1. A change
+of the RTL that reads fewer register-file words was built and signed off on
+the partition, and is held back on the branch ``power-deep-lines``: it
+failed the mutants bar with the bench, which this job keeps locked.
 
-- Fewer bank reads: each table line has a deep-line flag, and a probe
-  reads banks 5 to 7 only for a flagged line. With the parted north strip
-  below, both levels passed every sign-off check but the partition's
-  mutants, which the bench, locked for this job, does not reach (branch
-  ``power-deep-lines``, commit 5101bd7).
-- The top's north strip parted at the drain merge. On the partition of
-  release 1.1 the top passed sign-off's slack, electrical and clock checks
-  but failed the project's shift phase check by 8.4 ps (branch
-  ``top-north-strip``, commit 786041f).
-
-Release 1.1's figures below are from its record run (commit 51ad7e6), the
-others from the runs named.
+The release 1.2 figures are from the top's record run (commit f3b444a)
+beside the partition's sign-off run of the same layout as release 1.1;
+release 1.1's from its record run (commit 51ad7e6).
 
 Power at the sustained workload
 -------------------------------
@@ -25,24 +21,36 @@ Power at the sustained workload
 
    * - Part
      - Release 1.1
-     - Deep-line flag (branch power-deep-lines)
+     - Release 1.2
+     - Deep-line flag (branch, not released)
    * - a partition: register files' Liberty power
+     - 12.93 mW
      - 12.93 mW
      - 11.11 mW
    * - a partition, with the fixed 12.0 mW of its register files
      - 26.22 mW
+     - 26.22 mW
      - 24.35 mW
    * - the top's own instances (spill RAMs' Liberty power among them)
      - 21.61 mW
+     - 20.36 mW
      - not run on that top
+   * - the block (four partitions, the top, the spill RAMs' 1.6 mW)
+     - 128.08 mW
+     - 126.83 mW
+     - 
    * - the block less the macros' fixed figures (49.6 mW)
      - 78.5 mW
-     - about 71.0 mW with release 1.1's top figure (-9.5%)
+     - 77.2 mW (-1.6%)
+     - about 69.8 mW with release 1.2's top figure
 
-The job's target is 70.6 mW or less for the last row. Of the 78.5 mW,
-56.3 mW is the macros' own Liberty power, nearly all at the register
-files' read clocks, which Liberty charges on every edge, so the target
-needs fewer bank reads; the top's cells and wires are about 22 mW.
+The job's target is 70.6 mW or less for the last row, and release 1.2
+misses it: the top's own power fell by 1.25 mW, with its buffers. Of the
+78.5 mW, 56.3 mW is the macros' own Liberty power, nearly all at the
+register files' read clocks, which Liberty charges on every edge, so the
+target needs fewer bank reads. The deep-line partition with release 1.2's
+top would come to about 69.8 mW (an estimate from the two runs' figures;
+that pair was not built).
 
 Fewer bank reads
 ~~~~~~~~~~~~~~~~
@@ -106,125 +114,160 @@ and every write gate on 7%; the probe's compare and write gates on half of
 them, its spill gate never in this workload. With the deep-line flag the
 read gates of banks 0 to 4 were open on 57 to 39% of the cycles and those
 of banks 5 to 7 on 28 to 20%. The clock tree and its gates are 1.5% of the
-partition's own power. No ungated register group with a large share was
-found, so no gate was added; the bank gates keep their early branch.
+partition's own power. In the top of release 1.2 the clock tree and its 64
+gates are 9.2% of its own 20.36 mW; the ingress, hash and crossbar source
+gates are open on half the cycles (the postings' rate), the queues' entry
+gates on 6 to 8%, the drain's on 4 to 8% and the configuration rows' on
+0.3%, and the spill stages' gates never in this workload. The registers
+(3.28 mW) are mostly behind those gates already. No ungated register group
+with a large share was found, so no gate was added; the bank gates keep
+their early branch.
 
-The top's north strip
-~~~~~~~~~~~~~~~~~~~~~
+The top's floorplan and its last repair
+---------------------------------------
 
-The top's north strip has one fence over both sides of the drain merge.
+The top's north strip had one fence over both sides of the drain merge.
 With the deep-line partition's views the placer split the ingress and the
 hash units across the merge, and their one-cycle paths from the post_*
 pins through the hash back into the ingress's credits crossed it: setup
 -180 ps at placement and -172 ps at global route. A dozen gates of the
 top's own logic stood in the side columns, outside every exclusive fence,
 and one path from the configuration to the MBIST sequencer crossed the
-die twice. Parted at the merge (west of it, under the post_* pins, the
-ingress, the hash units, the crossbar's sources, the configuration and the
-top's own gates; east of it the MBIST units and the reset synchronizers),
-the repair needed fewer buffers, hold buffers most of all:
+die twice. The strip is now parted at the merge: west of it, under the
+post_* pins, the ingress, the hash units, the crossbar's sources, the
+configuration and the top's own gates; east of it the MBIST units and the
+reset synchronizers.
+
+On release 1.1's partition the parted strip failed the project's shift
+phase check: the phase generator stood at the east end of the south
+strip, phase 1 ran the width of the die along it and up the west side
+column through a dozen small repair buffers to slice 0's clock mux, about
+280 ps after phase 2 at SS, and the gap from phase 1 to phase 2 was
+1,491.6 ps against 1,500. The generator now stands in a fence of 40 um at
+the middle of the south strip, and the smallest gap is 1,673.2 ps.
+
+That layout still missed by a little: hold +2.5 ps at sign-off (paths into
+the configuration's response registers and the post_data inputs), -1.5 ps
+in the flat timing at FF on two ends, and one pin 12 ps over the slew
+limit (``u_spill/load_slew32403/A``, driven by a full adder across the
+strip). A new stage between detailed routing and fill (flow/hacc_top/eco.tcl)
+extracts the routed wires, repairs hold to +6 ps with the kit's delay
+cells, and makes stronger or buffers each driver whose load sees more than
+90% of the slew limit. Only the new and resized cells move, and only their
+nets are routed again. It added 103 delay cells and one buffer and resized
+244 cells, and routed clean. A first version repaired slew with the
+resizer over the whole design: it added 1,700 buffers for long wires that
+met the limit, and the router was left with 6,000 faults. Aiming the hold
+repair after global routing at +2 ps instead gave hold +6.6 ps at global
+route but 5,522 hold buffers (7.4%) and 22,651 buffers and inverters.
 
 .. list-table:: hacc_top, buffers and inverters by cause (``make buffer-causes``), count and area in um2
    :header-rows: 1
 
    * - Cause
      - Release 1.1
-     - Parted strip, release 1.1's partition
-     - Parted strip, deep-line partition
+     - Release 1.2
+     - Parted strip, deep-line partition (branch)
    * - through-bus repeaters
      - 1,632 (190.4)
      - 1,632 (190.4)
      - 1,632 (190.4)
    * - port buffers
      - 1,685 (123.4)
-     - 1,679 (122.7)
+     - 1,682 (121.5)
      - 1,685 (124.5)
    * - clock tree
      - 606 (116.3)
-     - 460 (101.4)
+     - 448 (94.0)
      - 686 (109.8)
    * - setup and electrical repair
      - 10,934 (1,123.1)
-     - 9,533 (897.4)
+     - 9,694 (855.6)
      - 9,294 (854.9)
    * - hold repair
      - 4,333 (327.8)
-     - 3,098 (231.0)
+     - 2,536 (180.0)
      - 2,492 (187.9)
    * - from synthesis
      - 3,837 (179.9)
-     - 3,825 (177.9)
+     - 3,862 (177.3)
      - 3,862 (178.5)
    * - all buffers and inverters
      - 23,027 (2,061.1)
-     - 20,227 (1,720.7)
+     - 19,854 (1,618.8)
      - 19,651 (1,646.0)
    * - logic cells
      - 37,609 (5,254.8)
-     - 34,549 (4,891.7)
+     - 34,372 (4,802.0)
      - 34,137 (4,824.1)
    * - hold buffers, share of logic area
      - 6.24%
-     - 4.72%
+     - 3.75%
      - 3.89%
-   * - sign-off setup / hold (worst mode and corner)
-     - +57.1 / +4.1 ps
-     - +32.4 / +3.3 ps
-     - +55.2 / +6.4 ps
-   * - shift phase gap at SS (project's check, limit 1.5 ns)
-     - 1,633.9 ps
-     - 1,491.6 ps, failed
-     - 1,521.9 ps
 
 .. list-table:: hacc_top, hold buffers by class (``make hold-classes``)
    :header-rows: 1
 
    * - Class
      - Release 1.1
-     - Parted strip, release 1.1's partition
-     - Parted strip, deep-line partition
+     - Release 1.2
    * - port paths, ``feat_in``
      - 1,546
-     - 1,647
-     - 1,209
+     - 1,194
    * - port paths, ``post_data``, ``post_valid``, ``cand_ready``
      - 445
-     - 513
-     - 521
+     - 274
    * - scan paths in shift
      - 1,719
-     - 895
-     - 726
+     - 918
    * - registers, clk to clk
      - 623
-     - 43
-     - 36
-
-On release 1.1's partition the parted strip's shift phases failed the
-project's check: phase 1 reached slice 0's clock mux from a BUFx3 of the
-repair in the west side column, and came about 280 ps after phase 2 at
-SS, so the gap from phase 1 to phase 2 was 1,491.6 ps against 1,500. The
-other three phases reach their muxes from strong repair buffers straight
-below them in the south strip. The phase generator stood at the east end
-of the south strip, so phase 1 ran the width of the die along it and up
-the west side column through a dozen small repair buffers. With the
-generator in a fence at the middle of the strip the smallest gap is
-1,673.2 ps at SS (1,633.9 ps in release 1.1); that layout's remaining
-misses are small (hold +2.5 ps at sign-off, one slew pin 12 ps over, flat
-hold -1.5 ps on two ends), the kind that a repair on the routed database
-mends, and that repair stage is the next step (trial table below). With that layout the
-top's hold was +3.3 ps (paths into the configuration's response
-registers). Aimed at +2 ps instead of -1 ps, the hold repair gave hold
-+6.6 ps at global route but 5,522 hold buffers (7.4%) and 22,651 buffers
-and inverters, which gives the cut back.
+     - 150
 
 The job's target for the top was 15,500 buffers and inverters or fewer;
-the best figure reached is 19,651 (15% under release 1.1), and the target
-stays missed. The setup and electrical repair is still the largest cause:
-the crossbar's slot words run to all four queues along the strip (fanout
-27, about 200 um), the through-bus's first hop crosses the first partition
+release 1.2 has 19,854 (14% under release 1.1), and the target stays
+missed. The setup and electrical repair is still the largest cause: the
+crossbar's slot words run to all four queues along the strip (fanout 27,
+about 200 um), the through-bus's first hop crosses the first partition
 (about 95 um from the first stage's output inverter), and the partitions'
-drain and spill streams run up to 150 um to the merge.
+drain and spill streams run up to 150 um to the merge. The partition is
+that of release 1.1, and so are its buffers (1,991, 142.3 um2;
+runs/buffers.rst).
+
+Margins against the job's floors
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Floor
+     - Release 1.1
+     - Release 1.2
+   * - setup at SS, every mode (sign-off)
+     - +20 ps
+     - partition +86.1, top +57.1 ps
+     - partition +86.1, top +33.9 ps
+   * - hold at SS and FF, every mode (sign-off)
+     - +5 ps
+     - partition +16.3, top +4.1 ps
+     - partition +16.3, top +5.6 ps
+   * - flat timing across both levels, every mode at SS and FF
+     - 0
+     - setup +57.9, hold +1.5 ps
+     - setup +30.4, hold +0.3 ps
+   * - hold buffers, share of each level's logic area
+     - 6%
+     - partition 4.74%, top 6.24%
+     - partition 4.74%, top 3.75%
+   * - shift phase gap at the flops
+     - 1.6 ns
+     - 1,633.9 ps (SS)
+     - 1,673.2 ps (SS)
+   * - IR, 5% under each level's limit, at both workloads
+     - 0.285% partition, 1.995% top
+     - partition 0.11%, top 1.46%
+     - sustained workload: partition 0.09% VDD and 0.11% VSS, top 1.46% and 1.23%
 
 Release 1.1: where the power and the buffers went
 --------------------------------------------------
@@ -437,14 +480,19 @@ slack, electrical and clocks checks alone.
      - global route setup +4.5 ps, hold +6.6 ps; 22,651 buffers and
        inverters (hold 5,522, 7.4%). Not taken
    * - release 1.1's partition; the parted strip, and the phase generator
-       in a fence at the middle of the south strip (branch
-       top-north-strip, commit 89c459f)
+       in a fence at the middle of the south strip
      - placement +99.4 ps; global route setup -9.0 ps, hold +0.3 ps;
        19,750 buffers and inverters (hold 2,433, 3.63%); phase gap
        1,673.2 ps at SS (all phases pass); sign-off setup +36.1 ps, hold
        +2.5 ps, one pin over the slew limit (``u_spill/load_slew32403/A``,
        332 ps against 320); flat timing hold in func at FF -1.5 ps on
        2 ends, which fails the project's check
+   * - the same, with the repair stage on the routed database (release
+       1.2)
+     - 103 delay cells and one buffer added, 244 cells resized, routed
+       clean; 19,854 buffers and inverters (hold 2,536, 3.75%); sign-off
+       setup +33.9 ps, hold +5.6 ps, electrical checks pass; the project's
+       checks pass
 
 The top's results move a great deal with small changes of its netlist or
 floorplan: the same flow gave -6.1 ps and -171.7 ps at global route on two
