@@ -15,37 +15,31 @@ five staggered shift phases).
 
 ![Placed top level](runs/hacc_top_placed.png)
 
-Release 1.1. A clean checkout of commit 51ad7e6, with an empty build
-folder, ran `make signoff SIGNOFF_FLAGS=--release`, and a second one ran
-`make signoff` with the default flags: both ended `make signoff: PASS`
-(runs/release.rst). Both levels gave SIGNOFF PASS, 29 checks on the
-partition and 31 on the top, with every figure within the record of
-runs/signoff.csv, which `make signoff-record` had taken, as a run of its
-own, from a layout of the same inputs. Release 1.1 differs from
-1.0 in the test modes' clocks: each shift phase is created where the phase
-generator makes it, so the project's flat timing and the hand-off
-constraints now pass, and the top's second hold pass is gone
-(runs/phase_clocks.rst). The RTL is frozen at commit 234df1f
-(runs/rtl_freeze.rst); excerpts of the sign-off reports are in
-runs/signoff_hacc_slice.txt and runs/signoff_hacc_top.txt. Release 1.0 is
-recorded in runs/release.rst as well.
-
-The power and area recovery that follows release 1.1 is not in a release
-yet. Two changes were built and signed off and are kept on branches:
-fewer register-file reads (branch `power-deep-lines`, with the top's north
-strip parted at the drain merge) passed every check but the partition's
-mutants, and the parted north strip alone (branch `top-north-strip`)
-failed the project's shift phase check by 8.4 ps. runs/power_recovery.rst
-gives both, and What is open says what each still needs.
+Release 1.2, commit f3b444a. Its clean-checkout run of `make signoff
+SIGNOFF_FLAGS=--release` is recorded in runs/release.rst. Both levels were
+signed off with SIGNOFF PASS, the partition from its layout of release 1.1, which is
+unchanged, and the top from a record run of its own (runs/signoff.csv).
+Release 1.2 changes the top alone: its north strip is parted at the drain
+merge, the shift phase generator stands at the middle of the south strip,
+and a repair stage on the routed database mends the last hold and slew
+misses. The top's buffers and inverters fell from 23,027 to 19,854, its
+hold buffers from 6.24% to 3.75% of its logic area and its own power from
+21.61 to 20.36 mW, and its hold slack rose from +4.1 to +5.6 ps
+(runs/power_recovery.rst). The RTL is frozen at commit 234df1f
+(runs/rtl_freeze.rst). A change of the RTL that reads fewer register-file
+words is held back on the branch `power-deep-lines` (see What is open).
+Excerpts of the sign-off reports are in runs/signoff_hacc_slice.txt and
+runs/signoff_hacc_top.txt; releases 1.0 and 1.1 are recorded in
+runs/release.rst as well.
 
 ## Targets and results
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +86.1 ps, hold +16.3 ps; top: setup +57.1 ps, hold +4.1 ps (worst mode and corner, sign-off); flat across both levels, every mode at SS and FF: setup +57.9 ps, hold +1.5 ps | met |
+| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +86.1 ps, hold +16.3 ps; top: setup +33.9 ps, hold +5.6 ps (worst mode and corner, sign-off); flat across both levels, every mode at SS and FF: setup +30.4 ps, hold +0.3 ps | met |
 | Sustained rate at half occupancy | at least 3.0 postings a cycle | 3.269 (bench run test=workload) | met |
 | First-probe latency | at most 10 cycles | 8 cycles in each slice (bench assertion) | met in the bench |
-| Cells | about 21,000 a partition, 16,000 of the top's own | 4,332 a partition and 18,337 of the top's own after synthesis; 6,001 and 37,609 logic cells routed | under the estimate; see the first synthesis record |
+| Cells | about 21,000 a partition, 16,000 of the top's own | 4,332 a partition and 18,336 of the top's own after synthesis; 6,001 and 34,372 logic cells routed | under the estimate; see the first synthesis record |
 | Macros | 34 | 34 (32 register files, 2 spill RAMs) | met |
 | Die area | at most 6,500 um2 a partition and 65,000 um2 the top (goals of the specification's limits) | partition 73.872 x 85.59 um (6,323 um2); top 380.052 x 152.01 um (57,772 um2) | met |
 | Outline | near 2.5:1, long side east-west | 2.50:1 | met |
@@ -53,59 +47,46 @@ gives both, and What is open says what each still needs.
 | Channels between partitions | at most 12 um | 11.952 um | met |
 | Pin edges | fabric north, through-bus west/east, test south | as specified (floorplan check, routed) | met |
 | Layers | partition M1 to M5, top M1 to M7, M8 and M9 power | no signal above M5 or M7 (routed) | met |
-| SLVT share | at most 35% of cells | partition 3.10%, top 0%, whole 1.20% | met |
-| Hold buffers | under 8% of cell area (the project aims at 6%) | partition 4.74%, top 6.24% (6.54% in release 1.0), whole 5.68% | met; the top 0.24 points over the aim (runs/phase_clocks.rst) |
+| SLVT share | at most 35% of cells | partition 3.10%, top 0%, whole 1.27% | met |
+| Hold buffers | under 8% of cell area (the project aims at 6%) | partition 4.74%, top 3.75% (6.24% in release 1.1), whole 4.14% | met, and within the aim |
 | Static IR drop at the sustained workload | 0.3% partition, 2.1% top (the project aims 5% below each) | partition 0.09% VDD, 0.11% VSS; top 1.46% VDD, 1.23% VSS | met |
-| Static IR at 1.25 times the heavier workload, both levels | 3% a rail | the sustained workload is heavier (128.1 mW against 61.7 mW in shift): (1.46% + 0.11%) x 1.25 = 1.96% by sign-off's figures | met |
-| Static IR at the shift workload (sign-off's power and IR checks) | as above | partition 13.64 mW, 0.04% a rail; top 61.7 mW, 0.75% VDD and 0.63% VSS | met |
-| Shift phases apart at the flops | at least 1.5 ns (the project aims at 1.6 ns) | 1.634 ns at SS (phase 1 to 2), 1.814 ns at FF | met |
+| Static IR at 1.25 times the heavier workload, both levels | 3% a rail | the sustained workload is heavier (126.8 mW against the shift workload's 61.7 mW of release 1.1): (1.46% + 0.11%) x 1.25 = 1.96% by sign-off's figures | met |
+| Static IR at the shift workload (sign-off's power and IR checks) | as above | partition 13.64 mW, 0.04% a rail; top 61.7 mW, 0.75% VDD and 0.63% VSS (release 1.1) | met |
+| Shift phases apart at the flops | at least 1.5 ns (the project aims at 1.6 ns) | 1.673 ns at SS (phase 4 to 0), 1.848 ns at FF | met |
 | Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain; all 40 flushed on the final netlists | met |
 | MBIST and TAP on the final netlist | every macro, IEEE 1149.1 | a stuck bit in each of the 34 macros reported through the TAP, IDCODE and BYPASS pass; one capture cycle of every flop matches the RTL | met |
-| Power at the sustained workload | (not a limit) | 128.1 mW, 26.2 mW a partition | |
+| Power at the sustained workload | (not a limit; the power recovery job aimed at 10% less of what is not a macro's fixed figure) | 126.8 mW, 26.2 mW a partition; 77.2 mW less the fixed figures (78.5 in release 1.1) | the job's target of 70.6 mW missed |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | met |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20, partition 27 of 30 and 18 of 20 | met |
 
 ## What is open
 
-- The top's hold slack at sign-off is +4.1 ps (func, shift and capture at
-  FF, a scan path into the configuration rows), against +5.7 ps in release
-  1.0, whose second hold pass had padded it; the limit is 0 and the power
-  recovery job's floor +5 ps. The layout of the branch `power-deep-lines`
-  gives +6.4 ps.
-- Hold buffers at the top come to 6.24% of its logic area against the
-  project's aim of 6% (limit 8%): the through-bus's 544 inputs, with no
-  minimum input delay, take 1,546 delay cells (runs/phase_clocks.rst).
-  The layout of the branch `power-deep-lines` gives 3.89%.
+- Power at the sustained workload is 126.8 mW; less the macros' fixed
+  figures 77.2 mW, against the power recovery job's target of 70.6 mW (10%
+  under release 1.1's 78.5 mW), which is missed. Of that, 56.3 mW is the
+  macros' own Liberty power, nearly all at the register files' read
+  clocks. The branch `power-deep-lines` reads banks 5 to 7 only for a line
+  that has held an entry there (16% fewer bank reads, 24.35 mW a partition
+  against 26.22; about 69.8 mW for the block with release 1.2's top, an
+  estimate). Its partition passed every sign-off check but the mutants
+  (24 of 30 caught against 85%), since no bench run tells five of its
+  mutants apart, and the bench was kept locked for this job: a test that
+  fills a line past slot 5 and then hits those entries comes first, then
+  the branch is brought onto release 1.2's top.
+- The top's buffers and inverters are 19,854, against the job's target of
+  15,500. The setup and electrical repair of the crossbar's slot words, the
+  through-bus's first hop and the partitions' streams to the merge (9,694
+  buffers) is the largest cause; the trials on it are in
+  runs/power_recovery.rst.
+- The project's flat timing reads hold in func at FF at +0.3 ps (limit 0),
+  on post_data inputs into the ingress's slot registers, where sign-off
+  reads +5.6 ps at worst over all paths; the difference between the two
+  timers on these paths was not analysed for this release.
 - The hand-off check compares port slacks within 0.003 ps of rounding and
   two steps of the timer's single-precision times at twice the longest
   period (0.0101 ps at the top, 0.0034 to 0.0066 ps at the partition); the
   test modes' outputs of phase 3 differ by up to 0.004 ps at FF, which is
   the timer's float step at 16 ns (runs/phase_clocks.rst).
-- Power at the sustained workload is 128.1 mW; less the macros' fixed
-  figures 78.5 mW, against the power recovery job's target of 70.6 mW,
-  which is missed. Of the 78.5 mW, 56.3 mW is the macros' own Liberty
-  power, nearly all at the register files' read clocks. The branch
-  `power-deep-lines` reads banks 5 to 7 only for a line that has held an
-  entry there (16% fewer bank reads, 24.35 mW a partition against 26.22,
-  about 71 mW for the block with release 1.1's top figure). Its partition
-  passed every sign-off check but the mutants (24 of 30 caught against
-  85%), since no bench run tells five of its mutants apart, and the bench
-  was kept locked for this job: a test that fills a line past slot 5 and
-  then hits those entries comes first.
-- The top's buffers and inverters are 23,027 against the job's target of
-  15,500. The parted north strip cut them to 19,651 with the deep-line
-  partition and 20,227 with release 1.1's, hold buffers most of all; with
-  release 1.1's partition the repair drove phase 1 to slice 0's clock mux
-  from a BUFx3 in the west side column and the phase gap fell to
-  1,491.6 ps (limit 1.5 ns). With the phase generator in a fence at the
-  middle of the south strip (branch `top-north-strip`, commit 89c459f) the
-  gap is 1,673.2 ps, buffers and inverters 19,750 and hold buffers 3.63%,
-  but hold is +2.5 ps at sign-off and -1.5 ps in the flat timing at FF
-  and one pin is 12 ps over the slew limit: a scripted repair of the
-  routed database for such last misses is the step before a release.
-  The setup and electrical repair of the crossbar's slot words, the
-  through-bus's first hop and the partitions' streams to the merge is the
-  largest cause of buffers.
 - Two mutants at the top and the partition's listed ones survive. None
   changes anything that the specification fixes; runs/bench.rst gives
   each reason.
