@@ -165,6 +165,6 @@ places the top, runs early sign-off on both placed levels, the scan shift,
 capture, MBIST and TAP simulations of both levels and the four-state reset
 simulation, and runs the project's checks on damaged inputs, which must
 fail. It ends with a line `N passed, N failed`. In a fresh clone of commit
-9a302cf with an empty HOME it gave 14 passed, 0 failed in 8.5 minutes on
-this machine, the bench and its mutants (8.5 minutes) beside the make
-steps (3.5 minutes).
+78e4364 with an empty HOME it gave 14 passed, 0 failed in about 9
+minutes on this machine, beside a release build; the bench and its
+mutants (9.1 minutes) are the longest step.
