@@ -42,6 +42,7 @@ help:
 	@echo "make buffer-causes  buffers and inverters of the routed levels by cause"
 	@echo "make repair-nets    the top's nets that setup and electrical repair buffered, by unit"
 	@echo "make clock-power    clock power and clock gates open, both levels, from build/signoff"
+	@echo "make recover-power  trial of sizing and threshold by slack on the routed levels (a report)"
 	@echo "make hold-classes   endpoints of the hold buffers by class, and the worst 20"
 	@echo "make shift-ir       IR drop of both levels at 1.25 times the shift workload"
 	@echo "make shift-signoff  power and IR checks of the sign-off command at the shift"

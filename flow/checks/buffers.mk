@@ -143,3 +143,29 @@ clock-power-negative: flow/checks/clock_power.py
 	  echo "clock power passed a damaged activity table"; exit 1; fi
 	grep '^FAIL clock-power: .*:5: unparsed line' $(BUFFERS_NEGATIVE)/clock_power/run.log
 	@echo "clock power failed the damaged activity table, as it must"
+
+# Sizing and threshold by slack on each routed level, as a trial that
+# changes no database (flow/checks/recover_power.tcl): a report for the
+# records, at the slow corner with the setup floor of the power recovery
+RECOVER_SETUP_MARGIN ?= 20
+RECOVER_SLICE_LIBS = $(call slice_corner_libs,slow) $(SLICE_MACRO_LIBS)
+RECOVER_SLICE_POWER_LIBS = $(call slice_corner_libs,typical) $(SLICE_MACRO_LIBS)
+RECOVER_TOP_LIBS = $(TOP_CELL_LIBS) $(TOP_MACRO_LIBS)
+RECOVER_TOP_POWER_LIBS = $(subst _SS_,_TT_,$(TOP_CELL_LIBS)) $(ASAP7)/lib/NLDM/fakeram_256x64.lib \
+  $(SLICE)/views/hacc_slice_typical.lib
+
+# $(1) level, $(2) database, $(3) slow libraries, $(4) typical libraries,
+# $(5) wires, $(6) constraints, $(7) cells kept out
+recover_power = RECOVER_LEVEL=$(1) RECOVER_DB=$(2) RECOVER_LIBS='$(3)' RECOVER_POWER_LIBS='$(4)' \
+  RECOVER_SPEF=$(5) RECOVER_SDC=$(6) RECOVER_DONT_USE='$(7)' \
+  RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) \
+  RECOVER_ACTIVITY=$(wildcard $(CLOCK_POWER_SIGNOFF)/$(1)/activity/activity.tcl) \
+  RECOVER_REPORT=$(BUFFERS)/$(1)_recover_power.txt \
+  $(call layout_script,flow/checks/recover_power.tcl,$(BUFFERS)/$(1)_recover_power.log)
+
+.PHONY: recover-power
+recover-power: $(BUFFERS_SLICE_DB) $(BUFFERS_TOP_DB) flow/checks/recover_power.tcl flow/checks/check_env.tcl
+	@mkdir -p $(BUFFERS)
+	@$(call recover_power,hacc_slice,$(BUFFERS_SLICE_DB),$(RECOVER_SLICE_LIBS),$(RECOVER_SLICE_POWER_LIBS),$(HOLD_SLICE_SPEF),$(SLICE_SDC),$(SLICE_DONT_USE))
+	@$(call recover_power,hacc_top,$(BUFFERS_TOP_DB),$(RECOVER_TOP_LIBS),$(RECOVER_TOP_POWER_LIBS),$(HOLD_TOP_SPEF),constraints/hacc_top_flow.sdc,$(TOP_DONT_USE))
+	@cat $(BUFFERS)/hacc_slice_recover_power.txt $(BUFFERS)/hacc_top_recover_power.txt
