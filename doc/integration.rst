@@ -385,13 +385,13 @@ above.
      - 1.34 (1.23 + 0.11)
      - sign-off power and IR of both levels
    * - shift workload
-     - 61.7 (13.6 a partition)
+     - 61.2 (13.6 a partition)
      - 0.79 (0.75 + 0.04)
      - 0.67 (0.63 + 0.04)
      - sign-off power and IR of both levels at the shift workload
        (``make shift-signoff``)
 
-The figures are those of the release build (runs/release.rst). Power and
+The figures are those of the release 1.2 build (runs/release.rst). Power and
 drop rest on the macros' typical views and the figures a macro given
 above, so they are estimates.
 

@@ -123,6 +123,47 @@ gates on 6 to 8%, the drain's on 4 to 8% and the configuration rows' on
 with a large share was found, so no gate was added; the bank gates keep
 their early branch.
 
+Size and threshold by slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make recover-power`` (flow/checks/recover_power.tcl) runs the resizer's
+power recovery on each routed level of release 1.2, with setup held at the
+job's floor of +20 ps at SS, the flow's own list of cells kept out, and
+power at TT with the activity of sign-off's workload run (read from the
+release build's sign-off runs). It changes no database: its wires are not
+routed again and hold is not judged, so its figures are an upper bound of
+what such a stage could give.
+
+.. list-table:: ``make recover-power`` on the layouts of release 1.2
+   :header-rows: 1
+
+   * - Level
+     - Cells changed
+     - Setup at SS, before and after
+     - Power of the level's instances at TT, before and after
+   * - hacc_slice
+     - 440 of 20,769 (downsized inverters, buffers and XORs; full adders
+       and inverters to a higher threshold)
+     - +69.2 ps, +20.8 ps
+     - 14.247 mW, 14.241 mW (-0.04%)
+   * - hacc_top
+     - none
+     - +26.9 ps, +26.9 ps
+     - 20.910 mW, 20.910 mW
+
+Neither level gains anything worth a stage. Leakage is not where the power
+is: in sign-off's instance tables of the release build the partition's
+standard cells leak 0.003 mW at TT (its register files 1.03 mW, which
+their view fixes) and the top's 0.010 mW. The partition's cells that could
+be made smaller carry little of its power, which the register files' clock
+pins hold. The top's cells already stand at the smallest sizes that its
+flow allows: an earlier version of the script (not kept), which set no
+cells aside and took a uniform activity, changed 11,414 cells of the top
+on the same layout, most of them to the ``xp`` sizes and the delay cells
+that the flow keeps out, for 1.2% less of the top's power by its own
+estimate at SS and setup down from +27.8 to +20.2 ps. No stage of this
+kind was added.
+
 The top's floorplan and its last repair
 ---------------------------------------
 
@@ -267,7 +308,9 @@ Margins against the job's floors
    * - IR, 5% under each level's limit, at both workloads
      - 0.285% partition, 1.995% top
      - partition 0.11%, top 1.46%
-     - sustained workload: partition 0.09% VDD and 0.11% VSS, top 1.46% and 1.23%
+     - sustained workload: partition 0.09% VDD and 0.11% VSS, top 1.46%
+       and 1.23%; shift workload (release build): partition 0.04% a rail,
+       top 0.75% and 0.63%
 
 Release 1.1: where the power and the buffers went
 --------------------------------------------------

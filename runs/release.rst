@@ -1,6 +1,77 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Commit f3b444a. Release 1.2 changes the top's floorplan and adds a repair
+stage on its routed database (runs/power_recovery.rst); the RTL and the
+partition's layout are those of release 1.1. The record of
+runs/signoff.csv was taken for the top by a run of its own on a layout of
+f3b444a; the partition's record is that of release 1.1, whose layout is
+unchanged. A clean checkout of commit 2be9cf8, which differs from f3b444a
+in documents and pictures only, with an empty build folder linked under
+/var/cache, ran ``make signoff SIGNOFF_FLAGS=--release`` once. It rebuilt
+both levels from the committed files (the partition's layout at 4 threads,
+the top's synthesis and layout at 8), wrote the hand-off views, ran the
+sign-off command on both levels and every project check. Both levels'
+final DEFs came out byte for byte equal to those of the working tree's
+build of the same inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Main figures
+   * - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout of
+       2be9cf8 (154 min, beside other runs on the machine)
+     - ``make signoff: PASS``; SIGNOFF PASS on hacc_slice (29 checks) and
+       hacc_top (31 checks, record 17 of 17); every project step passed
+     - partition setup +86.1 ps, hold +16.3 ps, 26.22 mW; top setup
+       +33.9 ps, hold +5.6 ps, 126.83 mW, die 57,772 um2, logic cells
+       4,802 um2
+
+Project checks in the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - hand-off views
+     - both levels' files read back from their folders alone; every port's
+       slack as with the source constraints within 0.0101 ps at the top
+       (0.0034 to 0.0066 ps at the partition)
+   * - flat timing across both levels
+     - every mode at SS and FF passes: func setup +30.4 ps, hold +16.1 ps
+       (SS) and +0.3 ps (FF); shift and capture setup +136.0 ps, hold
+       +16.1 ps (SS) and +7.2 ps (FF); no unclocked pin but the idle
+       register files in the test modes
+   * - threshold mix, hold buffers, routed floorplan
+     - SLVT 3.10% / 0% / 1.27%; hold buffers 4.74% / 3.75% / 4.14% of
+       logic area; utilization 51.5%, outline 2.50:1, channels 11.95 um,
+       pins, keep-outs and layers passed
+   * - shift phases apart at the flops
+     - smallest gap 1,673.2 ps at SS (phase 4 to 0) and 1,847.8 ps at FF
+   * - timing reports by mode and corner
+     - 18 of 18, each equal to the sign-off run's worst slack
+       (runs/timing_reports.txt)
+   * - IR at 1.25 times each workload (the project's script)
+     - both rails within 3.0% across both levels, by the router's own
+       analysis at 1.25 times each workload: shift (60.83 mW) 0.45% VDD
+       and 0.40% VSS, sustained (126.83 mW) 1.05% and 0.89%
+   * - sign-off's power and IR at the shift workload
+     - partition 13.64 mW, 0.04% a rail; top 61.15 mW, 0.75% VDD and 0.63%
+       VSS
+   * - scan shift, four-state reset, capture, MBIST and TAP of the final
+       netlists
+     - passed: all 40 chains flushed; every flop and output matches the
+       RTL in 4 capture patterns at the top (five phases) and 6 at the
+       partition; MBIST passes on every macro, a stuck bit is reported in
+       each bank of the partition and through the TAP at the top; IDCODE
+       and BYPASS pass
+
 Release 1.1
 -----------
 

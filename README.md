@@ -15,10 +15,12 @@ five staggered shift phases).
 
 ![Placed top level](runs/hacc_top_placed.png)
 
-Release 1.2, commit f3b444a. Its clean-checkout run of `make signoff
-SIGNOFF_FLAGS=--release` is recorded in runs/release.rst. Both levels were
-signed off with SIGNOFF PASS, the partition from its layout of release 1.1, which is
-unchanged, and the top from a record run of its own (runs/signoff.csv).
+Release 1.2, commit f3b444a. A clean checkout of 2be9cf8 (the same
+inputs, with newer documents and pictures) ran `make signoff
+SIGNOFF_FLAGS=--release`: `make signoff: PASS`, with SIGNOFF PASS on both
+levels and every project check passing (runs/release.rst). The partition's
+layout is that of release 1.1, unchanged; the top's record was taken by a
+run of its own (runs/signoff.csv).
 Release 1.2 changes the top alone: its north strip is parted at the drain
 merge, the shift phase generator stands at the middle of the south strip,
 and a repair stage on the routed database mends the last hold and slew
@@ -50,8 +52,8 @@ runs/release.rst as well.
 | SLVT share | at most 35% of cells | partition 3.10%, top 0%, whole 1.27% | met |
 | Hold buffers | under 8% of cell area (the project aims at 6%) | partition 4.74%, top 3.75% (6.24% in release 1.1), whole 4.14% | met, and within the aim |
 | Static IR drop at the sustained workload | 0.3% partition, 2.1% top (the project aims 5% below each) | partition 0.09% VDD, 0.11% VSS; top 1.46% VDD, 1.23% VSS | met |
-| Static IR at 1.25 times the heavier workload, both levels | 3% a rail | the sustained workload is heavier (126.8 mW against the shift workload's 61.7 mW of release 1.1): (1.46% + 0.11%) x 1.25 = 1.96% by sign-off's figures | met |
-| Static IR at the shift workload (sign-off's power and IR checks) | as above | partition 13.64 mW, 0.04% a rail; top 61.7 mW, 0.75% VDD and 0.63% VSS (release 1.1) | met |
+| Static IR at 1.25 times the heavier workload, both levels | 3% a rail | the sustained workload is heavier (126.8 mW against the shift workload's 61.2 mW): (1.46% + 0.11%) x 1.25 = 1.96% by sign-off's figures | met |
+| Static IR at the shift workload (sign-off's power and IR checks) | as above | partition 13.64 mW, 0.04% a rail; top 61.2 mW, 0.75% VDD and 0.63% VSS | met |
 | Shift phases apart at the flops | at least 1.5 ns (the project aims at 1.6 ns) | 1.673 ns at SS (phase 4 to 0), 1.848 ns at FF | met |
 | Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain; all 40 flushed on the final netlists | met |
 | MBIST and TAP on the final netlist | every macro, IEEE 1149.1 | a stuck bit in each of the 34 macros reported through the TAP, IDCODE and BYPASS pass; one capture cycle of every flop matches the RTL | met |
@@ -72,7 +74,11 @@ runs/release.rst as well.
   (24 of 30 caught against 85%), since no bench run tells five of its
   mutants apart, and the bench was kept locked for this job: a test that
   fills a line past slot 5 and then hits those entries comes first, then
-  the branch is brought onto release 1.2's top.
+  the branch is brought onto release 1.2's top. Sizing and threshold by
+  slack on the routed levels (`make recover-power`, a trial at the setup
+  floor of +20 ps) would save 0.04% of the partition's power and nothing
+  at the top, so no such stage was added; the standard cells leak 0.01 mW
+  at TT.
 - The top's buffers and inverters are 19,854, against the job's target of
   15,500. The setup and electrical repair of the crossbar's slot words, the
   through-bus's first hop and the partitions' streams to the merge (9,694
