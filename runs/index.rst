@@ -398,3 +398,25 @@ probe.
        free tracks
      - 0
      - 4,802
+   * - :doc:`release`, release 1.2 from a clean checkout
+     - 2be9cf8 (layout inputs of f3b444a)
+     - both
+     - sign-off
+     - partition +86.1, top +33.9
+     - 0
+     - partition +16.3, top +5.6
+     - 
+     - 0
+     - partition 786, top 4,802
+   * - :doc:`power_recovery`, sizing and threshold by slack on the
+       release 1.2 layouts (``make recover-power``, no database changed)
+     - 4c3bc88
+     - both
+     - trial on the routed levels
+     - partition +69.2 to +20.8, top +26.9 unchanged (the trial's own
+       timing)
+     - 0
+     - not judged
+     - not routed again
+     - 
+     - 
