@@ -171,6 +171,6 @@ places the top, runs early sign-off on both placed levels, the scan shift,
 capture, MBIST and TAP simulations of both levels and the four-state reset
 simulation, and runs the project's checks on damaged inputs, which must
 fail. It ends with a line `N passed, N failed`. In a fresh clone of commit
-78e4364 with an empty HOME it gave 14 passed, 0 failed in about 9
-minutes on this machine, beside a release build; the bench and its
-mutants (9.1 minutes) are the longest step.
+24748ac with an empty HOME it gave 14 passed, 0 failed in about 16
+minutes on this machine; the bench and its mutants (12.4 minutes) are the
+longest step.
