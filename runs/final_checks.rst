@@ -117,9 +117,10 @@ With wires from the router's own extraction, which lacks the via
 resistances that sign-off sets, func at SS read +13.6 ps of setup and
 +18.3 ps of hold instead, so the figures follow the SPEF that the check is
 given. Note that the constraints place the port budgets at the register nearest
-the mean clock arrival, and in the flat session that mean includes the
-partitions' registers, so the port paths can differ a little from
-sign-off's.
+the mean clock arrival. In the session of this record that mean included
+the partitions' registers, which put the inputs 6.5 ps early at FF. The
+flat session now takes the mean of the top's own registers, as sign-off
+does (record "Hold on post_data at FF in two timers").
 
 Threshold mix and hold buffers
 ------------------------------
