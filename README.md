@@ -38,7 +38,7 @@ runs/release.rst as well.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +86.1 ps, hold +16.3 ps; top: setup +33.9 ps, hold +5.6 ps (worst mode and corner, sign-off); flat across both levels, every mode at SS and FF: setup +30.4 ps, hold +0.3 ps | met |
+| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +86.1 ps, hold +16.3 ps; top: setup +33.9 ps, hold +5.6 ps (worst mode and corner, sign-off); flat across both levels, every mode at SS and FF: setup +28.3 ps, hold +5.9 ps (`make flat-timing` at commit eec6692, release 1.2's layouts) | met |
 | Sustained rate at half occupancy | at least 3.0 postings a cycle | 3.269 (bench run test=workload) | met |
 | First-probe latency | at most 10 cycles | 8 cycles in each slice (bench assertion) | met in the bench |
 | Cells | about 21,000 a partition, 16,000 of the top's own | 4,332 a partition and 18,336 of the top's own after synthesis; 6,001 and 34,372 logic cells routed | under the estimate; see the first synthesis record |
@@ -60,6 +60,29 @@ runs/release.rst as well.
 | Power at the sustained workload | (not a limit; the power recovery job aimed at 10% less of what is not a macro's fixed figure) | 126.8 mW, 26.2 mW a partition; 77.2 mW less the fixed figures (78.5 in release 1.1) | the job's target of 70.6 mW missed |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | met |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20, partition 27 of 30 and 18 of 20 | met |
+
+### Power by part
+
+The 126.8 mW of the sustained workload (sign-off's power check on run
+test=workload, func at TT, release 1.2's release run) splits as below.
+Sign-off takes the macros' own power from their Liberty views and adds the
+specification's fixed figure to each instance, 1.5 mW a register file and
+0.8 mW a spill RAM. Each partition counts at the top with the 26.22 mW of
+its own run.
+
+| Part | Each partition | Four partitions | Top's own | Block |
+|---|---|---|---|---|
+| Standard cells and wires | 1.29 mW | 5.14 mW | 15.80 mW | 20.94 mW |
+| Macros by their Liberty views | 12.93 mW (8 register files) | 51.73 mW | 4.56 mW (2 spill RAMs) | 56.29 mW |
+| Fixed figures of the specification | 12.00 mW (8 x 1.5) | 48.00 mW | 1.60 mW (2 x 0.8) | 49.60 mW |
+| All | 26.22 mW | 104.87 mW | 21.96 mW | 126.83 mW |
+
+The power recovery job's figure of 77.2 mW is the block less the fixed
+figures (20.94 + 56.29 mW). The standard cells' share splits at the top
+into 1.86 mW of clock tree and gates, 3.28 mW of registers and 10.66 mW of
+other logic and wires, and in a partition into 0.26, 0.33 and 0.70 mW. Of
+the register files' 12.93 mW, 11.74 mW is internal power at their clock
+pins and 1.03 mW leakage.
 
 ## What is open
 
@@ -84,10 +107,19 @@ runs/release.rst as well.
   through-bus's first hop and the partitions' streams to the merge (9,694
   buffers) is the largest cause; the trials on it are in
   runs/power_recovery.rst.
-- The project's flat timing reads hold in func at FF at +0.3 ps (limit 0),
-  on post_data inputs into the ingress's slot registers, where sign-off
-  reads +5.6 ps at worst over all paths; the difference between the two
-  timers on these paths was not analysed for this release.
+- The project's flat timing read hold in func at FF at +0.3 ps on
+  post_data inputs into the ingress's slot registers, where sign-off read
+  +5.6 ps. The flat session had counted the port budgets from the register
+  nearest the mean clock arrival of all registers, the partitions' among
+  them, which the tree clocks earlier, and so launched every input 6.5 ps
+  early. It now takes the mean of the top's own registers, as sign-off and
+  the hand-off constraints do, and reads +5.9 ps on that path. On output
+  ports with a reference register sign-off's view of the top is the kinder
+  one, by about 21 ps at FF: it takes that register's late arrival for
+  setup and its early one for hold, where the flat session takes the
+  opposite edges less the common part of the tree. The hand-off
+  constraints follow sign-off, so integration times the kinder figure
+  (record "Hold on post_data at FF in two timers", runs/timer_hold_post_data.rst).
 - The hand-off check compares port slacks within 0.003 ps of rounding and
   two steps of the timer's single-precision times at twice the longest
   period (0.0101 ps at the top, 0.0034 to 0.0066 ps at the partition); the
