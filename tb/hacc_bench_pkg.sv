@@ -65,4 +65,57 @@ package hacc_bench_pkg;
   bit          banks_held = 1'b0;
   int unsigned held_bank_edges = 0;
 
+  // Placement watch: while place_on is set, the register-file model notes
+  // each write of a valid entry under its ID, with the slice, the slot (the
+  // bank index) and the line it went to. An entry written to a second place
+  // within one watch is marked as moved.
+  typedef struct {
+    int              slice;
+    int              slot;
+    int              line;
+    int              writes;
+    bit              moved;
+    longint unsigned first_cycle;
+    longint unsigned last_cycle;
+  } placement_t;
+
+  bit         place_on = 1'b0;
+  placement_t placement[logic [31:0]];
+
+  function automatic void note_placement(logic [31:0] id, int slice, int slot, int line);
+    placement_t seen;
+    if (placement.exists(id)) begin
+      seen = placement[id];
+      if (seen.slice != slice || seen.slot != slot || seen.line != line)
+        seen.moved = 1'b1;
+    end else begin
+      seen.slice = slice;
+      seen.slot = slot;
+      seen.line = line;
+      seen.writes = 0;
+      seen.moved = 1'b0;
+      seen.first_cycle = cycle;
+    end
+    seen.writes++;
+    seen.last_cycle = cycle;
+    placement[id] = seen;
+  endfunction
+
+  // The number right after MARK in a plain path, or -1. Slices and banks are
+  // found as "slice<k>" and "g_bank[<k>]", which RTL names, flattened
+  // netlists (u_u_slice0, u_u_table.g_bank[3]) and hierarchical ones all
+  // keep.
+  function automatic int number_after(string path, string mark);
+    int value = -1;
+    for (int i = 0; i + mark.len() <= path.len(); i++) begin
+      if (path.substr(i, i + mark.len() - 1) != mark)
+        continue;
+      for (int j = i + mark.len(); j < path.len() && path[j] >= "0" && path[j] <= "9"; j++)
+        value = (value < 0 ? 0 : 10 * value) + int'(path[j] - "0");
+      if (value >= 0)
+        return value;
+    end
+    return value;
+  endfunction
+
 endpackage

@@ -171,6 +171,12 @@ module hacc_tb;
   logic [63:0] query_candidates[$];
   bit beat_had_empty = 1'b0;
   logic [255:0] last_end_beat = '0;
+  longint unsigned end_beat_cycle = 0;
+  logic [255:0] last_response = '0;
+  int query_beats = 0;
+  int query_full_beats = 0;
+  int last_query_beats = 0;
+  int last_query_full_beats = 0;
   longint unsigned ready_high_cycles = 0;
   longint unsigned ready_fall_cycle = 0;
   bit ready_was_high = 1'b0;
@@ -193,6 +199,11 @@ module hacc_tb;
         accumulator::check_end(item, candidates, beat, faults);
         query_candidates = candidates;
         last_end_beat = beat;
+        end_beat_cycle = hacc_bench_pkg::cycle;
+        last_query_beats = query_beats;
+        last_query_full_beats = query_full_beats;
+        query_beats = 0;
+        query_full_beats = 0;
         ends_seen++;
         spilled_total += int'(beat[159:128]);
         dropped_total += int'(beat[255:224]);
@@ -200,6 +211,7 @@ module hacc_tb;
         if (candidates.size() > 0 || beat_had_empty)
           fail("candidate beats ahead of a response other than end-of-query");
         accumulator::check_response(item, beat, faults);
+        last_response = beat;
       end
       foreach (faults[f])
         fail(faults[f]);
@@ -229,6 +241,9 @@ module hacc_tb;
     end
     if (empty)
       beat_had_empty = 1'b1;
+    query_beats++;
+    if (!empty)
+      query_full_beats++;
   endfunction
 
   always @(posedge clk) begin
@@ -489,6 +504,53 @@ module hacc_tb;
     return count;
   endfunction
 
+  // table score of one ID in the last query that ended, 0 if none
+  function automatic int unsigned table_score(logic [31:0] id);
+    foreach (query_candidates[c])
+      if (!query_candidates[c][0] && query_candidates[c][63:32] == id)
+        return query_candidates[c][31:1];
+    return 0;
+  endfunction
+
+  // placement of entries in the table banks
+  function automatic void watch_placement();
+    hacc_bench_pkg::placement.delete();
+    hacc_bench_pkg::place_on = 1'b1;
+  endfunction
+
+  function automatic void expect_place(logic [31:0] id, int line, int slot, string what);
+    hacc_bench_pkg::placement_t seen;
+    if (!hacc_bench_pkg::placement.exists(id)) begin
+      fail($sformatf("%s: ID %h was never written to a bank, expected line %0d slot %0d", what, id, line, slot));
+      return;
+    end
+    seen = hacc_bench_pkg::placement[id];
+    if (seen.moved)
+      fail($sformatf("%s: ID %h written to more than one place, first slice %0d line %0d slot %0d", what, id,
+                     seen.slice, seen.line, seen.slot));
+    else if (seen.slice != model.slice_of(id) || seen.line != line || seen.slot != slot)
+      fail($sformatf("%s: ID %h written to slice %0d line %0d slot %0d, expected slice %0d line %0d slot %0d",
+                     what, id, seen.slice, seen.line, seen.slot, model.slice_of(id), line, slot));
+  endfunction
+
+  function automatic int writes_of(logic [31:0] id);
+    return hacc_bench_pkg::placement.exists(id) ? hacc_bench_pkg::placement[id].writes : 0;
+  endfunction
+
+  // Postings of one ID that follow each other into the slice must be written
+  // in consecutive cycles, or the case never reached the compare stage's merge.
+  function automatic void expect_back_to_back(logic [31:0] id, int writes, string what);
+    hacc_bench_pkg::placement_t seen;
+    if (!hacc_bench_pkg::placement.exists(id)) begin
+      fail($sformatf("%s: ID %h was never written to a bank", what, id));
+      return;
+    end
+    seen = hacc_bench_pkg::placement[id];
+    if (seen.writes != writes || seen.last_cycle - seen.first_cycle != longint'(writes - 1))
+      fail($sformatf("%s: ID %h written %0d times over %0d cycles, expected %0d writes in consecutive cycles",
+                     what, id, seen.writes, seen.last_cycle - seen.first_cycle + 1, writes));
+  endfunction
+
   task automatic expect_spills(int spilled, int dropped);
     if (end_count(2) != spilled || end_count(3) != dropped)
       fail($sformatf("query ended with %0d spilled and %0d dropped, expected %0d and %0d",
@@ -516,6 +578,8 @@ module hacc_tb;
     model.reset();
     candidates.delete();
     beat_had_empty = 1'b0;
+    query_beats = 0;
+    query_full_beats = 0;
     pending.delete();
     flush_request = 1'b1;
     repeat (cycles) @(negedge clk);
@@ -909,8 +973,50 @@ module hacc_tb;
     end_query();
     valid_percent = 100;
     ready_percent = 100;
+
+    late_slots();
+    end_query();
     set_reset_hash();
     settle();
+  endtask
+
+  // Hits on slots 5 to 7 in the cycle after the entry was written, which
+  // only the compare stage's merge can give them. Line 50 of slice 1 holds
+  // five IDs, a sixth lands in slot 5 and is hit at once, and hits on slots
+  // 0 to 5 then run while 6 and 7 are empty, until the next two IDs land in
+  // 6 and 7, each hit in the cycles right after.
+  task automatic late_slots();
+    logic [31:0] resident[$];
+
+    watch_placement();
+    for (int k = 0; k < 8; k++)
+      resident.push_back(id_at(1, 50));
+    post_each(resident[0:4]);
+    settle();
+
+    send(beat_of(post(resident[5], 24'd1), post(resident[5], 24'd2), post(resident[5], 24'd3), post(resident[5], 24'd4)));
+    settle();
+    expect_back_to_back(resident[5], 4, "slot 5 hit after its insert");
+
+    send(beat_of(post(resident[0], random_increment()), post(resident[1], random_increment()),
+                 post(resident[2], random_increment()), post(resident[3], random_increment())));
+    send(beat_of(post(resident[4], random_increment()), post(resident[5], random_increment()),
+                 post(resident[6], 24'd6), post(resident[6], 24'd7)));
+    settle();
+    expect_back_to_back(resident[6], 2, "slot 6 hit after its insert");
+
+    send(beat_of(post(resident[6], 24'd8), post(resident[7], 24'd9), post(resident[7], 24'd10), post(resident[7], 24'd11)));
+    settle();
+    expect_back_to_back(resident[7], 3, "slot 7 hit after its insert");
+
+    // hits two cycles after the last write
+    send(beat_of(post(resident[7], 24'd12), post(resident[5], 24'd13), post(resident[7], 24'd14), post(resident[6], 24'd15)));
+    settle();
+    foreach (resident[k])
+      expect_place(resident[k], 50, k, "late slots");
+    $display("late slots: slots 5, 6 and 7 hit in the cycles after their inserts, %0d writes to slot 7",
+             writes_of(resident[7]));
+    hacc_bench_pkg::place_on = 1'b0;
   endtask
 
   task automatic test_spill();
@@ -1021,9 +1127,100 @@ module hacc_tb;
     for (int k = 0; k < 4; k++)
       queue_edge(k);
 
+    full_line();
+
     write_register(REG_PROBE_LIMIT, 8);
     set_reset_hash();
     settle();
+  endtask
+
+  // Eight IDs homed on line 60 of slice 2 take its slots in arrival order,
+  // and hits on slots 5 to 7 between inserts into other lines stay where
+  // they are. The next ID homed there goes on to line 61, and once lines 61
+  // and 62 are full as well one more spills at a limit of three lines. In the
+  // next query the swept line takes former residents again from slot 0 up,
+  // each with its new increment alone.
+  task automatic full_line();
+    logic [31:0] resident[$];
+    logic [31:0] elsewhere[$];
+    logic [31:0] neighbour[$];
+    logic [31:0] prober;
+    logic [31:0] walker;
+    logic [31:0] newcomer;
+
+    write_register(REG_PROBE_LIMIT, 3);
+    settle();
+    watch_placement();
+
+    for (int k = 0; k < 8; k++)
+      resident.push_back(id_at(2, 60));
+    post_each(resident);
+    settle();
+    foreach (resident[k])
+      expect_place(resident[k], 60, k, "full line");
+
+    // four hits on each of slots 5 to 7, between inserts into lines 64 to 69
+    // of the same slice and into line 60 of slice 1
+    for (int n = 0; n < 6; n++) begin
+      elsewhere.push_back(id_at(2, 64 + n));
+      elsewhere.push_back(id_at(1, 60));
+      send(beat_of(post(resident[5 + n % 3], random_increment()), post(elsewhere[2 * n], random_increment()),
+                   post(resident[7 - n % 3], random_increment()), post(elsewhere[2 * n + 1], random_increment())));
+    end
+    settle();
+    for (int k = 5; k < 8; k++) begin
+      expect_place(resident[k], 60, k, "hits on a full line");
+      if (writes_of(resident[k]) != 5)
+        fail($sformatf("hits on a full line: slot %0d written %0d times for 5 postings", k, writes_of(resident[k])));
+    end
+    foreach (elsewhere[i])
+      expect_place(elsewhere[i], i % 2 ? 60 : 64 + i / 2, i % 2 ? i / 2 : 0, "inserts between hits");
+
+    prober = id_at(2, 60);
+    send(beat_of(post(prober, 24'd40)));
+    settle();
+    expect_place(prober, 61, 0, "probe past a full line");
+
+    // window full, so the walker spills
+    for (int k = 0; k < 7; k++)
+      neighbour.push_back(id_at(2, 61));
+    for (int k = 0; k < 8; k++)
+      neighbour.push_back(id_at(2, 62));
+    post_each(neighbour);
+    settle();
+    foreach (neighbour[k])
+      expect_place(neighbour[k], k < 7 ? 61 : 62, k < 7 ? k + 1 : k - 7, "lines after a full line");
+    walker = id_at(2, 60);
+    send(beat_of(post(walker, 24'd11), post(walker, 24'd12), '0, command(OP_READ, REG_SPILLED)));
+    settle();
+    if (last_response[127:96] != 32'd2)
+      fail($sformatf("SPILLED read %0d after two postings of an ID whose window is full", last_response[127:96]));
+    if (hacc_bench_pkg::placement.exists(walker))
+      fail($sformatf("ID %h written to line %0d slot %0d although its window is full", walker,
+                     hacc_bench_pkg::placement[walker].line, hacc_bench_pkg::placement[walker].slot));
+    end_query();
+    expect_spills(2, 0);
+    if (partial_slots(walker) != 2)
+      fail($sformatf("%0d partial slots for two spilled postings of ID %h", partial_slots(walker), walker));
+    $display("full line: slots 0 to 7 of line 60 in arrival order, the next ID in line 61 slot %0d, %0d spilled",
+             hacc_bench_pkg::placement[prober].slot, end_count(2));
+
+    // the next query, on the swept line
+    watch_placement();
+    newcomer = id_at(2, 60);
+    send(beat_of(post(newcomer, 24'd5), post(resident[6], 24'd66), post(resident[5], 24'd55), post(resident[7], 24'd77)));
+    settle();
+    expect_place(newcomer, 60, 0, "swept line");
+    expect_place(resident[6], 60, 1, "former slot 6 on a swept line");
+    expect_place(resident[5], 60, 2, "former slot 5 on a swept line");
+    expect_place(resident[7], 60, 3, "former slot 7 on a swept line");
+    end_query();
+    if (table_score(resident[6]) != 66)
+      fail($sformatf("former slot 6 ID %h scored %0d in the next query, expected its increment of 66", resident[6],
+                     table_score(resident[6])));
+    $display("swept line: former slot 6 ID in slot %0d with score %0d", hacc_bench_pkg::placement[resident[6]].slot,
+             table_score(resident[6]));
+    hacc_bench_pkg::place_on = 1'b0;
   endtask
 
   // One bank is filled from one of its slices and the other bank up to its
@@ -1178,8 +1375,58 @@ module hacc_tb;
     end_query();
     valid_percent = 100;
     ready_percent = 100;
+
+    full_table_drain();
     set_reset_hash();
     settle();
+  endtask
+
+  // Drain time of a full table, from the edge that accepts END_QUERY to the
+  // edge that takes the end-of-query beat, with cand_ready high throughout.
+  // The slices are taken one after another at two entries a beat, which
+  // takes 4,610 cycles. A single slice that needs a fifth beat for each full
+  // line adds 256, so the limit lies halfway between.
+  localparam int FULL_DRAIN_CYCLES = 4740;
+
+  // All 4,096 slots filled, eight IDs homed on every line under the plain
+  // hash, and every entry a candidate at a minimum score of 0
+  task automatic full_table_drain();
+    longint unsigned accepted_at;
+    longint unsigned took;
+
+    set_plain_hash();
+    write_register(REG_MIN_SCORE, 32'd0);
+    settle();
+
+    for (int line = 0; line < LINES; line++)
+      for (int k = 0; k < PROBE_WIDTH; k++) begin
+        logic [63:0] slots[SLICES];
+        for (int slice = 0; slice < SLICES; slice++) begin
+          logic [31:0] id;
+          do
+            id = (stimulus.next() & 32'hFFFF_FE00) | 32'(line << 2) | 32'(slice);
+          while (used_ids.exists(id));
+          used_ids[id] = 1'b1;
+          slots[slice] = post(id, random_increment());
+        end
+        send(beat_of(slots[0], slots[1], slots[2], slots[3]));
+      end
+    settle();
+
+    send(beat_of(command(OP_END_QUERY, 8'h00)));
+    wait_sent();
+    accepted_at = last_accept_cycle;
+    wait_responses();
+    took = end_beat_cycle - accepted_at;
+    $display("full table drained in %0d cycles", took);
+    if (end_count(0) != LINES * PROBE_WIDTH * SLICES)
+      fail($sformatf("full table: %0d candidate slots sent, expected %0d", end_count(0), LINES * PROBE_WIDTH * SLICES));
+    if (last_query_beats != LINES * PROBE_WIDTH || last_query_full_beats != LINES * PROBE_WIDTH)
+      fail($sformatf("full table: %0d candidate beats, %0d of them full, expected %0d full beats", last_query_beats,
+                     last_query_full_beats, LINES * PROBE_WIDTH));
+    if (took > FULL_DRAIN_CYCLES)
+      fail($sformatf("full table drained in %0d cycles, limit %0d", took, FULL_DRAIN_CYCLES));
+    write_register(REG_MIN_SCORE, 32'd1);
   endtask
 
   // random register writes and traffic with TAP traffic beside them

@@ -20,6 +20,8 @@ module fakeregfile_128x64 (
   int unsigned stuck_word;
   int unsigned stuck_bit;
   bit          stuck_value;
+  int          slice_number;
+  int          slot_number;
 
   // stuck bit from +regfile_fault=PLACE
   initial begin
@@ -65,5 +67,15 @@ module fakeregfile_128x64 (
         hacc_bench_pkg::watch_written[w] = 1'b1;
       end
   end
+
+  // placement watch, with the slot taken from the bank's index
+  initial begin
+    slice_number = hacc_bench_pkg::number_after(hacc_bench_pkg::plain_path($sformatf("%m")), "slice");
+    slot_number = hacc_bench_pkg::number_after(hacc_bench_pkg::plain_path($sformatf("%m")), "g_bank[");
+  end
+
+  always_ff @(posedge wclk)
+    if (wen_in && hacc_bench_pkg::place_on && wdata_in[63])
+      hacc_bench_pkg::note_placement(wdata_in[31:0], slice_number, slot_number, int'(waddr_in));
 
 endmodule
