@@ -161,6 +161,11 @@ has been accepted on ``cand_*``. The candidates of the query come first,
 then the end-of-query beat. A posting or command directly behind
 END_QUERY therefore belongs to the next query, whose table is empty.
 
+With ``cand_ready`` held high, the end-of-query beat of a full table (all
+4,096 entries, 1,024 candidate beats at a minimum score of 0, no spills)
+is taken at most 4,740 cycles after the cycle that accepts END_QUERY. The
+design takes 4,610.
+
 Query state
 -----------
 
@@ -546,6 +551,8 @@ to the slice's clock by the top.
 
 A slice sweeps once for each rising edge of ``cfg_drain_start``. It reads
 every line, sends its valid entries two to a beat, writes the line back as
-empty and ends with a beat that has ``drain_last`` set. ``req_ready`` and
-``idle`` are low from reset, from the start of a sweep and from the start of
-an MBIST run until the table is clear again.
+empty and ends with a beat that has ``drain_last`` set. Only the last beat
+of a line can hold a single entry, and an empty beat is sent only to carry
+``drain_last``. ``req_ready`` and ``idle`` are low from reset, from the
+start of a sweep and from the start of an MBIST run until the table is
+clear again.

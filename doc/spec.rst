@@ -234,7 +234,13 @@ four slices in one cycle are taken in turn.
 
 At END_QUERY each slice sweeps its 128 lines, sends the valid entries two to a
 beat and writes each line back as empty after reading it, which leaves a clear
-table for the next query. During a sweep no probe is in flight, because the
+table for the next query. A slice loads a beat at most every second cycle,
+since ``drain_ready`` is registered on each side of the partition boundary,
+and it needs one cycle more to turn to the next line. A full line of eight
+entries therefore takes nine cycles and a full slice 1,152. The merge takes
+the slices one after another, so a full table leaves at one entry a cycle,
+half of what the candidate port could carry (the bound is in the interface
+description, Commands). During a sweep no probe is in flight, because the
 command barrier has emptied the pipeline, and the sweep owns the read port.
 The drain merges the four slices' streams with the spill buffer, drops table
 entries below MIN_SCORE and packs four candidates to a beat. Spill entries
