@@ -1377,6 +1377,7 @@ module hacc_tb;
     ready_percent = 100;
 
     full_table_drain();
+    first_deep_entry();
     set_reset_hash();
     settle();
   endtask
@@ -1427,6 +1428,57 @@ module hacc_tb;
     if (took > FULL_DRAIN_CYCLES)
       fail($sformatf("full table drained in %0d cycles, limit %0d", took, FULL_DRAIN_CYCLES));
     write_register(REG_MIN_SCORE, 32'd1);
+  endtask
+
+  // Slot 5 of every line, hit from the banks. Each line is filled in a query
+  // of its own, so that its slot 5 is the first of slots 5 to 7 taken in the
+  // slice since the sweep. The hits follow once the slices have idled, so
+  // that they read the line from the banks and not from the compare stage's
+  // merge of recent writes.
+  task automatic first_deep_entry();
+    logic [31:0] resident[SLICES][$];
+    logic [63:0] slots[SLICES];
+    longint unsigned started;
+
+    started = hacc_bench_pkg::cycle;
+    for (int line = 0; line < LINES; line++) begin
+      watch_placement();
+
+      // slots 0 to 5 of the line in each slice
+      for (int slice = 0; slice < SLICES; slice++) begin
+        resident[slice].delete();
+        repeat (6)
+          resident[slice].push_back(id_at(slice, line));
+      end
+      for (int k = 0; k < 6; k++) begin
+        for (int slice = 0; slice < SLICES; slice++)
+          slots[slice] = post(resident[slice][k], random_increment());
+        send(beat_of(slots[0], slots[1], slots[2], slots[3]));
+      end
+      settle();
+
+      // hits on slots 5 and 0
+      for (int slice = 0; slice < SLICES; slice++)
+        slots[slice] = post(resident[slice][5], random_increment());
+      send(beat_of(slots[0], slots[1], slots[2], slots[3]));
+      for (int slice = 0; slice < SLICES; slice++)
+        slots[slice] = post(resident[slice][0], random_increment());
+      send(beat_of(slots[0], slots[1], slots[2], slots[3]));
+      settle();
+
+      // places and writes
+      for (int slice = 0; slice < SLICES; slice++)
+        foreach (resident[slice][k]) begin
+          expect_place(resident[slice][k], line, k, $sformatf("line %0d of slice %0d", line, slice));
+          if ((k == 0 || k == 5) && writes_of(resident[slice][k]) != 2)
+            fail($sformatf("line %0d of slice %0d: slot %0d written %0d times for 2 postings", line, slice, k,
+                           writes_of(resident[slice][k])));
+        end
+      end_query();
+    end
+    hacc_bench_pkg::place_on = 1'b0;
+    $display("first deep entry: slots 5 and 0 of %0d lines in %0d slices hit from the banks, %0d queries in %0d cycles",
+             LINES, SLICES, LINES, hacc_bench_pkg::cycle - started);
   endtask
 
   // random register writes and traffic with TAP traffic beside them
