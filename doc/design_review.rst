@@ -10,18 +10,21 @@ to R10 come from that reading and rows S1 to S3 from a second reading of
 the revised plan. Rows F1 to F9 come from the same kind of reading of the
 outline that the die area goal asks for, once the first layouts had shown
 its cost, row F10 from a later reading of the top's north and south
-strips, and rows T1 to T3 from a reading of the test modes' clocks and of
-the sign-off steps of release 1.0. Each fix is now part of the
-specification.
+strips, rows T1 to T3 from a reading of the test modes' clocks and of
+the sign-off steps of release 1.0, and rows B1 to B3 from a reading of the
+bench and the project's timers after release 1.2. Each fix is now part of
+the specification.
 
 The last column says whether the covering test or run has passed. The
 testbench runs are named by their plusargs (``test=spill`` and so on), with
 the case inside the run in quotes where one is named. The bench results are
 from the sign-off bench check on the frozen RTL (commit 234df1f) with the
-bench of commit 665639d. Rows R1 to S3 were closed on the layouts of
+bench of commit f214a37, and first passed with that of 665639d. Rows R1 to
+S3 were closed on the layouts of
 commit a8e1e45; rows F1 to F9 on the release build of the new outline
-(runs/release.rst), rows T1 to T3 on that of release 1.1, and row F10 on
-the record run of release 1.2.
+(runs/release.rst), rows T1 to T3 on that of release 1.1, row F10 on
+the record run of release 1.2, and rows B1 to B3 with the bench of commit
+f214a37 on release 1.2's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +366,55 @@ the record run of release 1.2.
        the message); ``make signoff`` and ``make signoff
        SIGNOFF_FLAGS=--release`` from clean checkouts (runs/release.rst)
      - passed
+   * - B1
+     - No run filled a line past its fifth slot and then hit those entries,
+       and none looked at the slot an entry went to. A table that inserts
+       into the highest empty slot instead of the lowest passed all twelve
+       runs, and so did five mutants of the deep-line flags (a change that
+       reads banks 5 to 7 only for a line that has held an entry there),
+       each of which can lose a line's late entries.
+     - medium
+     - The register-file model notes the slice, slot and line of each write
+       while a case watches. New cases fill one line in all eight slots in
+       arrival order, hit slots 5 to 7 between inserts into other lines,
+       probe the next ID on to the next line and spill one past the probe
+       limit, check the swept line in the next query, hit slots 5, 6 and 7
+       in the cycles right after their inserts, and hit slot 5 of every
+       line from the banks in a query of the line's own.
+     - ``test=spill`` "full line" and "swept line"; ``test=hazards`` "late
+       slots"; ``test=queries`` "first deep entry"; the mutants of the
+       deep-line partition
+     - passed on the frozen RTL. The deep-line change passes the mutants
+       check with it (26 of 30, 18 of 20): of its five flag survivors one
+       is caught, and four change only which banks are read
+   * - B2
+     - Two entries a beat is a rule of the partition's drain port, which
+       the bench cannot see, and no drain time was specified. A slice that
+       sends one entry a beat after a line's first beat passed every run
+       (a mutant at each level).
+     - low
+     - The specification gives the drain's rate, and the interface
+       description bounds a full table's drain at the top's ports, 4,740
+       cycles from END_QUERY to the end-of-query beat (the design takes
+       4,610).
+     - ``test=queries`` "full table"; the mutants at both levels
+     - passed: 4,610 cycles; both drain mutants caught (4,866 and 5,634
+       cycles)
+   * - B3
+     - The project's flat timing read hold in ``func`` at FF as +0.3 ps on
+       ``post_data`` into the ingress's slot registers, where sign-off read
+       +5.6 ps. The flat session counted every port budget from the
+       register nearest the mean clock arrival of all registers, the
+       partitions' among them, which the tree clocks earlier, and so
+       launched each input 6.5 ps early.
+     - low
+     - The flat session takes the mean of the top's own registers, as
+       sign-off and the hand-off constraints do. On output ports sign-off
+       stays the kinder timer by about 21 ps at FF, because it takes the
+       reference register's late arrival for setup and its early one for
+       hold. This is listed, not changed.
+     - ``make flat-timing`` and ``make flat-timing-negative``
+     - passed: hold +5.9 ps on that path; the damaged inputs still fail
 
 One smaller fault was fixed without a row. The die height in the first cut
 did not add up from its parts, and the specification now states the margins.

@@ -23,17 +23,30 @@ The same runs also passed from three random start states and from all
 ones, and run test=random passed for seeds 3 to 16, in scratch builds that
 are not kept.
 
+The bench of commit f214a37 adds cases to four of the runs (Full lines,
+late slots and the drain time, below). Its twelve runs took 5.0 s together
+in sign-off's bench check at the top and 5.5 s at the partition, on a
+loaded machine, against about 4 s for the bench before it. Run
+test=queries grew from 10,492 to 66,948 cycles and test=hazards from
+1,523 to 1,961, while test=workload keeps its 8,583 cycles and 3.269
+postings a cycle. The drain of a full table takes 4,610 cycles, against
+a bound of 4,740.
+
 Mutants and coverage
 --------------------
 
 Sign-off's mutant and coverage checks were run on both levels with the
 clock gates of the register files in place. The partition's bench is the
-top's with ``u_slice0`` as the partition. The table gives three versions
+top's with ``u_slice0`` as the partition. The table gives four versions
 of the bench. The first two were run with ``signoff run
 signoff/hacc_top.toml --only design,bench,coverage,mutants`` and the same
-with ``signoff/hacc_slice.toml``. The current one was run at both levels
-with ``--only lock,design,bench,mutants -j 2`` for the mutants and with
-``--only design,bench,coverage`` for the coverage. Before the new tests
+with ``signoff/hacc_slice.toml``. The third (26d22d1) was run at both
+levels with ``--only lock,design,bench,mutants -j 2`` for the mutants and
+with ``--only design,bench,coverage`` for the coverage. The bench of
+f214a37 was run at both levels on a clone of that commit with ``--only
+lock,design,bench,coverage,mutants,gatesim -j 4``, every check passing;
+its gatesim passed all 24 items at each level on release 1.2's netlists.
+Before the new tests
 were added, the top's mutants were run again on commit 0e40cb0 and gave
 the counts of 665639d. The lock check failed in all of these runs,
 because both limits files at 0e40cb0 differ from their locked copies,
@@ -61,8 +74,14 @@ which has no bearing on the bench.
      - 100 %
      - 100 %
    * - top
-     - current
+     - 26d22d1
      - 28 of 30
+     - 20 of 20
+     - 100 %
+     - 100 %
+   * - top
+     - f214a37
+     - 29 of 30
      - 20 of 20
      - 100 %
      - 100 %
@@ -79,8 +98,14 @@ which has no bearing on the bench.
      - 100 %
      - 100 %
    * - partition
-     - current
+     - 26d22d1
      - 27 of 30
+     - 18 of 20
+     - 100 %
+     - 100 %
+   * - partition
+     - f214a37
+     - 28 of 30
      - 18 of 20
      - 100 %
      - 100 %
@@ -128,7 +153,7 @@ scans through Pause-DR, Pause-IR and both Exit2 states, including Capture
 straight to Exit1 and Exit2 straight to Update (run test=tap). The latter
 covers the last branches of the TAP controller that no run reached.
 
-The current bench adds three tests.
+The bench of 26d22d1 added three tests.
 
 Spill turns with one bank full (run test=spill). Bank 1 serves slices 0
 and 1 only once bank 0 is full, and it then arbitrates between all four
@@ -173,7 +198,78 @@ mode without a functional reset finds the old entries (seen in a scratch
 run). Test mode must therefore be followed by a functional reset of at
 least 8 cycles, which every run here applies.
 
-The mutants still surviving, with the reason no test takes them:
+Full lines, late slots and the drain time
+-----------------------------------------
+
+The bench of commit f214a37 adds the cases below to existing runs, since
+twelve runs is the most that sign-off takes. The runs test=workload and
+test=random are unchanged, with the same stimulus and cycle counts. For
+these cases the register-file model notes the slice, slot (its bank) and
+line of every write of a valid entry while a case watches, which it reads
+from its instance path in the RTL and in both netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, case
+     - What it asserts
+     - From
+   * - test=spill, "full line"
+     - Eight IDs homed on line 60 of slice 2 take slots 0 to 7 in arrival
+       order. Four hits each on slots 5, 6 and 7, between inserts into
+       lines 64 to 69 of the slice and line 60 of slice 1, stay in their
+       slots, and those inserts take the lowest empty slots. The next ID
+       homed on line 60 is written to slot 0 of line 61. With lines 61 and
+       62 full as well, at a probe limit of 3, one more ID is never written
+       to a bank, SPILLED reads 2 behind its two postings, the end-of-query
+       beat counts 2 spilled and 0 dropped, and 2 partial slots arrive.
+     - Interface, Table and spill behaviour; Registers
+   * - test=spill, "swept line"
+     - In the next query a new ID homed on line 60 takes slot 0 and the
+       former slot 6, 5 and 7 IDs take slots 1, 2 and 3. The former slot-6
+       ID scores 66, its new increment alone.
+     - Specification, Spill buffer and drain; Interface, Commands and
+       Partition ports
+   * - test=hazards, "late slots"
+     - Line 50 of slice 1 holds five IDs. A sixth lands in slot 5 and is hit
+       in the next three cycles, hits on slots 0 to 5 run while 6 and 7 are
+       empty and a new ID lands in slot 6 and is hit in the next cycle, and
+       the next new ID lands in slot 7 and is hit in the next two. Each
+       entry stays in its slot, the writes come in consecutive cycles (so
+       the hits go through the compare stage's merge), and the model checks
+       each total.
+     - Specification, Probe pipeline; Interface, Table and spill behaviour
+   * - test=queries, "full table"
+     - All 4,096 slots are filled, eight IDs homed on every line, at a
+       minimum score of 0 with ``cand_ready`` high. END_QUERY sends exactly
+       4,096 candidates in 1,024 full beats, and its end-of-query beat is
+       taken at most 4,740 cycles after END_QUERY is accepted (4,610 taken).
+     - Interface, Commands and Partition ports; Specification, Spill buffer
+       and drain
+   * - test=queries, "first deep entry"
+     - For each of the 128 lines, in a query of its own, six IDs homed on
+       the line in each slice take slots 0 to 5. Once the slices have
+       idled, so that the probes read the line from the banks, one more
+       posting each of the slot-5 and slot-0 IDs adds to its entry: every
+       ID stays in its slot, those two are written twice, and the model
+       checks each total (commit f214a37).
+     - Interface, Table and spill behaviour; Specification, Probe pipeline
+
+A copy of the RTL that inserts into the highest empty slot instead of the
+lowest passed all twelve runs of the earlier bench and fails test=hazards
+and test=spill with this one (a scratch build). The two drain mutants that
+survived are caught by test=queries: a slice that sends one entry a beat
+after a line's first beat drains the table in 4,866 cycles (the top's
+mutant, in slice 2) and 5,634 cycles (the partition's, in all four). The
+slices drain one after another, so one slow slice adds only 256 cycles,
+and the bound lies halfway between the design and the nearest mutant.
+Note that this fixes the drain's rate with about 3% to spare, and any
+change of the drain over about 130 cycles will trip the run. The drain
+runs at one entry a cycle, half of what the candidate port could carry.
+
+The mutants still surviving with the bench of f214a37, with the reason no
+test takes them. The two drain mutants that were listed here before are
+now caught by test=queries (above).
 
 .. list-table::
    :header-rows: 1
@@ -182,13 +278,6 @@ The mutants still surviving, with the reason no test takes them:
      - Mutant
      - Why no test catches it
    * - top
-     - slice drain, one pending bit inverted in the pick of the first slot
-     - After the first beat of a line the slice sends one entry a beat
-       instead of two. Two entries a beat is a rule of the partition's
-       drain port, which the bench cannot see from the top's ports. Every
-       entry still leaves exactly once, so there only the time of the
-       drain changes, and no drain time is specified.
-   * - top
      - spill arbiter, bit 1 of bank 1's pointer stuck at 1 when it grants
        the slice it served last once more
      - The pointer is wrong only when bank 1 takes the spills of slices 0
@@ -196,16 +285,14 @@ The mutants still surviving, with the reason no test takes them:
        changes which slice goes first, and the order in a bank is free. A
        waiting slice is still served within three grants, as with the
        right pointer (a cycle model of the arbiter, outside the bench,
-       over 5,000 random request patterns), so the turns hold.
-   * - partition
-     - slice drain, a constant bit inverted in the pick of the second slot
-     - As with the first slot, some lines go out one entry a beat, every
-       entry once, and the bench sees only the top's ports.
+       over 5,000 random request patterns, run again for this bench), so
+       the turns hold.
    * - partition
      - slice drain, first_slot[7] stuck at 0
      - The valid bits of a line are always a prefix of its slots, because
        an entry goes to the lowest empty slot and none is removed in a
-       query. The first entry of a beat is then always an even slot.
+       query (the new placement checks assert that rule). The first entry
+       of a beat is then always an even slot.
    * - partition
      - probe, the priority between matching slots removed
      - A line never holds one ID twice, so at most one slot matches.
@@ -214,6 +301,78 @@ The mutants still surviving, with the reason no test takes them:
        begin at once
      - The top raises cfg_drain_start only after the barrier has found
        every slice idle, so the sweep always begins in the first cycle.
+       Only a bench that drives the partition's own ports could test it.
+
+The deep-line change with this bench
+------------------------------------
+
+The change that reads banks 5 to 7 only for a line that has held an entry
+there since its last sweep or clear is the RTL of commit 5101bd7 (one flag
+a line in ``hacc_deep_lines``). It is not on main. Its partition's mutants
+were run with ``signoff run signoff/hacc_slice.toml --only
+design,bench,coverage,mutants -j 4`` on a worktree of 5101bd7 with the
+bench of main's commit f214a37 taken in, and with the two earlier benches
+for comparison. The draw is the same in all three runs, since the RTL is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules
+     - Control logic
+     - Mutants check
+   * - the locked bench of release 1.2
+     - 24 of 30 (1 equivalent)
+     - 17 of 20
+     - failed (bar 85%)
+   * - bf7d6c5 (full lines, late slots, drain time)
+     - 25 of 30
+     - 17 of 20
+     - failed
+   * - f214a37 (and slot 5 of every line from the banks)
+     - 26 of 30
+     - 18 of 20
+     - passed
+
+Coverage passed in each run. The five flag mutants that had survived, and
+the verdict with the bench of f214a37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Verdict
+     - Reason
+   * - 20 (and 93 of the control draw): line 66's flag is written by every
+       insert into slots 5 to 7 but its own line's
+     - caught by test=queries, "first deep entry"
+     - In a fresh query the flag of line 66 is clear until another line
+       takes an entry in slot 5, 6 or 7. Line 66's own slot-5 entry is then
+       not read from the banks, and its next posting inserts again (a
+       score of 216 for two postings that sum to 300).
+   * - 1: line 100's flag is never written
+     - survives
+     - The mutant check starts every register at one, so the flag stays
+       set and line 100 is always read in full, with the same results. From
+       a zero or random start the same case fails on line 100 (scratch
+       runs of the mutated netlist).
+   * - 3: bank 5 is read on every probe
+     - survives
+     - More bank reads and the same results.
+   * - 11: line 96's flag is written by every insert into slots 5 to 7
+     - survives
+     - Its own insert still sets it, and only a sweep or clear resets it,
+       so line 96 is at worst read in full.
+   * - 13: line 62's flag is also written by inserts into line 46
+     - survives
+     - As for 11, line 62 is at worst read in full.
+
+Mutants 3, 11 and 13, and 1 from the mutant check's start, change only
+how many banks a probe reads, which shows in power alone. Main's RTL reads
+all eight banks on every probe, so no bench case that passes on main can
+assert fewer reads. The control draw's other survivors are 95 (every
+write counted as an insert, which sets a flag only on a line that already
+has it) and 102 (the sweep request that lapses, as mutant 101 on main).
 
 Netlist simulations
 -------------------

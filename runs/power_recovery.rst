@@ -6,7 +6,7 @@ merge, the phase generator stands in a fence at the middle of the south
 strip, and a repair stage on the routed database mends the last hold and
 slew misses. The partition and the RTL are those of release 1.1. A change
 of the RTL that reads fewer register-file words was built and signed off on
-the partition, and is held back on the branch ``power-deep-lines``: it
+the partition, and is held back from main (commit 5101bd7): it
 failed the mutants bar with the bench, which this job keeps locked.
 
 The release 1.2 figures are from the top's record run (commit f3b444a)

@@ -29,7 +29,11 @@ hold buffers from 6.24% to 3.75% of its logic area and its own power from
 21.61 to 20.36 mW, and its hold slack rose from +4.1 to +5.6 ps
 (runs/power_recovery.rst). The RTL is frozen at commit 234df1f
 (runs/rtl_freeze.rst). A change of the RTL that reads fewer register-file
-words is held back on the branch `power-deep-lines` (see What is open).
+words, the RTL of commit 5101bd7, is held back from main (see What is
+open). The bench has since gained cases for full lines, late slots and the
+drain time of a full table (commit f214a37); its figures below are from
+sign-off's bench, coverage, mutant and gatesim checks on that commit at
+both levels, with release 1.2's layouts.
 Excerpts of the sign-off reports are in runs/signoff_hacc_slice.txt and
 runs/signoff_hacc_top.txt; releases 1.0 and 1.1 are recorded in
 runs/release.rst as well.
@@ -58,8 +62,8 @@ runs/release.rst as well.
 | Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain; all 40 flushed on the final netlists | met |
 | MBIST and TAP on the final netlist | every macro, IEEE 1149.1 | a stuck bit in each of the 34 macros reported through the TAP, IDCODE and BYPASS pass; one capture cycle of every flop matches the RTL | met |
 | Power at the sustained workload | (not a limit; the power recovery job aimed at 10% less of what is not a macro's fixed figure) | 126.8 mW, 26.2 mW a partition; 77.2 mW less the fixed figures (78.5 in release 1.1) | the job's target of 70.6 mW missed |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | met |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20, partition 27 of 30 and 18 of 20 | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (bench of f214a37) | met |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 18 of 20 (bench of f214a37) | met |
 
 ### Power by part
 
@@ -90,14 +94,16 @@ pins and 1.03 mW leakage.
   figures 77.2 mW, against the power recovery job's target of 70.6 mW (10%
   under release 1.1's 78.5 mW), which is missed. Of that, 56.3 mW is the
   macros' own Liberty power, nearly all at the register files' read
-  clocks. The branch `power-deep-lines` reads banks 5 to 7 only for a line
+  clocks. The RTL of commit 5101bd7 reads banks 5 to 7 only for a line
   that has held an entry there (16% fewer bank reads, 24.35 mW a partition
   against 26.22; about 69.8 mW for the block with release 1.2's top, an
-  estimate). Its partition passed every sign-off check but the mutants
-  (24 of 30 caught against 85%), since no bench run tells five of its
-  mutants apart, and the bench was kept locked for this job: a test that
-  fills a line past slot 5 and then hits those entries comes first, then
-  the branch is brought onto release 1.2's top. Sizing and threshold by
+  estimate). Its partition had passed every sign-off check but the
+  mutants (24 of 30 caught against 85%). With the bench of f214a37 its
+  mutants check passes (26 of 30, 18 of 20): of the five flag mutants that
+  had survived one is caught, and the other four change only which banks
+  a probe reads, which no case that passes on main can assert (runs/bench.rst,
+  The deep-line change with this bench). Bringing it onto release 1.2's
+  top is the next step. Sizing and threshold by
   slack on the routed levels (`make recover-power`, a trial at the setup
   floor of +20 ps) would save 0.04% of the partition's power and nothing
   at the top, so no such stage was added; the standard cells leak 0.01 mW
@@ -125,9 +131,15 @@ pins and 1.03 mW leakage.
   period (0.0101 ps at the top, 0.0034 to 0.0066 ps at the partition); the
   test modes' outputs of phase 3 differ by up to 0.004 ps at FF, which is
   the timer's float step at 16 ns (runs/phase_clocks.rst).
-- Two mutants at the top and the partition's listed ones survive. None
-  changes anything that the specification fixes; runs/bench.rst gives
+- One mutant at the top (the spill arbiter's pointer) and four at the
+  partition (the first slot of a drain beat, the probe's priority between
+  matching slots, two in the sweep request) survive the bench of f214a37.
+  None changes anything that the specification fixes; runs/bench.rst gives
   each reason.
+- The bench bounds the drain of a full table at 4,740 cycles against the
+  4,610 it takes, so any change of the drain's timing over about 130
+  cycles will trip it. The drain runs at one entry a cycle, half of what
+  the candidate port could carry.
 - The register files and spill RAMs have typical Liberty views only, so
   paths through them, power and IR drop rest on those views with a 10%
   derate and the specification's 1.5 mW and 0.8 mW a macro: estimates. The
