@@ -420,3 +420,47 @@ probe.
      - not routed again
      - 
      - 
+   * - :doc:`timer_hold_post_data`, flat timing with the top's own
+       reference registers (``make flat-timing``)
+     - eec6692
+     - both, flat
+     - flat timing on release 1.2's layouts
+     - func +28.3 (was +30.4)
+     - 0
+     - func +5.9 at FF (was +0.3)
+     - 
+     - 
+     - 
+   * - :doc:`release`, sign-off after the bench cases, clean checkout
+       (``make signoff SIGNOFF_FLAGS=--release``)
+     - 3200c09
+     - both
+     - sign-off
+     - partition +86.1, top +33.9
+     - 0
+     - partition +16.3, top +5.6
+     - 
+     - 0
+     - partition 786, top 4,802
+   * - :doc:`bench`, bench of f214a37 (bench, coverage, mutants and
+       gatesim checks at both levels)
+     - f214a37
+     - both
+     - function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`bench`, the deep-line RTL of 5101bd7 with the bench of
+       f214a37 (partition mutants pass, 26 of 30 and 18 of 20)
+     - 5101bd7 with f214a37's bench
+     - hacc_slice
+     - function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

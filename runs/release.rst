@@ -1,6 +1,49 @@
 Releases
 ========
 
+Bench cases after release 1.2
+-----------------------------
+
+The bench gained cases for full lines, late slots and the drain time of a
+full table, and the flat timing now counts the port budgets as sign-off
+does. Neither changes a layout. A clean checkout of commit 3200c09 (the
+bench of bf7d6c5 and the flat timing's fix on release 1.2's layout
+inputs), with an empty build folder linked under /var/cache, ran ``make
+signoff SIGNOFF_FLAGS=--release`` once. Both final DEFs came out byte for
+byte equal to those of release 1.2's release build. The bench's last case
+(commit f214a37) was added while that run was under way, so sign-off's
+bench, coverage, mutant and gatesim checks were run again on a clone of
+f214a37 at both levels, with release 1.2's layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Main figures
+   * - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout of
+       3200c09 (about 135 min, beside other runs on the machine)
+     - ``make signoff: PASS``; SIGNOFF PASS on hacc_slice (29 checks) and
+       hacc_top (31 checks, record 17 of 17); every project step passed
+     - as release 1.2; flat timing func setup +28.3 ps (SS), hold +5.9 ps
+       (FF); partition mutants 28 of 30 and 18 of 20, top 29 of 30 and
+       20 of 20 with the bench of bf7d6c5
+   * - ``signoff run signoff/hacc_top.toml`` and ``hacc_slice.toml``
+       ``--only lock,design,bench,coverage,mutants,gatesim -j 4``, clone
+       of f214a37
+     - SIGNOFF PARTIAL at both levels, every check that ran passed
+     - top mutants 29 of 30 and 20 of 20, partition 28 of 30 and 18 of
+       20; coverage 100% of lines and branches at both levels; gatesim 24
+       of 24 at both levels; twelve runs in 5.0 s (top) and 5.5 s
+       (partition)
+
+From the top's sign-off report of the 3200c09 run::
+
+    PASS  bench        17 of 17 items passed, 2034 s
+    PASS  coverage     3 of 3 items passed, 2164 s
+    PASS  gatesim      24 of 24 items passed, 2446 s
+    SIGNOFF PASS hacc_top: 31 passed; not applicable: frozen, antenna, faults
+
 Release 1.2
 -----------
 

@@ -33,7 +33,10 @@ words, the RTL of commit 5101bd7, is held back from main (see What is
 open). The bench has since gained cases for full lines, late slots and the
 drain time of a full table (commit f214a37); its figures below are from
 sign-off's bench, coverage, mutant and gatesim checks on that commit at
-both levels, with release 1.2's layouts.
+both levels, with release 1.2's layouts. A clean checkout of 3200c09 (the
+bench without its last case, and the flat timing's fix) ran `make signoff
+SIGNOFF_FLAGS=--release`: `make signoff: PASS`, with the same layouts byte
+for byte (runs/release.rst, Bench cases after release 1.2).
 Excerpts of the sign-off reports are in runs/signoff_hacc_slice.txt and
 runs/signoff_hacc_top.txt; releases 1.0 and 1.1 are recorded in
 runs/release.rst as well.
@@ -215,6 +218,5 @@ places the top, runs early sign-off on both placed levels, the scan shift,
 capture, MBIST and TAP simulations of both levels and the four-state reset
 simulation, and runs the project's checks on damaged inputs, which must
 fail. It ends with a line `N passed, N failed`. In a fresh clone of commit
-24748ac with an empty HOME it gave 14 passed, 0 failed in about 16
-minutes on this machine; the bench and its mutants (12.4 minutes) are the
-longest step.
+2392ea4 with an empty HOME it gave 14 passed, 0 failed in about 15
+minutes on this machine, beside a sign-off run.
