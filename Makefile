@@ -76,7 +76,7 @@ SLICE_CONFIG := flow/hacc_slice/config.mk
 
 SLICE_INCLUDE := rtl
 SLICE_RTL := $(addprefix rtl/,hacc_pkg.sv hacc_clock_gate.sv hacc_ram_1r1w_128x64.sv \
-  hacc_slice_in.sv hacc_probe.sv hacc_table.sv hacc_slice_drain.sv hacc_slice_mbist.sv \
+  hacc_slice_in.sv hacc_probe.sv hacc_deep_lines.sv hacc_table.sv hacc_slice_drain.sv hacc_slice_mbist.sv \
   hacc_slice.sv)
 SLICE_SDC ?= constraints/hacc_slice_flow.sdc
 

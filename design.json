@@ -24,6 +24,7 @@
     "rtl/hacc_spill.sv",
     "rtl/hacc_spill_mbist.sv",
     "rtl/hacc_sync.sv",
+    "rtl/hacc_deep_lines.sv",
     "rtl/hacc_table.sv",
     "rtl/hacc_tap.sv",
     "rtl/hacc_test.sv",

@@ -4,6 +4,7 @@
     "rtl/hacc_pkg.sv",
     "rtl/hacc_clock_gate.sv",
     "rtl/hacc_ram_1r1w_128x64.sv",
+    "rtl/hacc_deep_lines.sv",
     "rtl/hacc_table.sv",
     "rtl/hacc_probe.sv",
     "rtl/hacc_slice_in.sv",

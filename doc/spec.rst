@@ -46,8 +46,9 @@ The top level's units, in data-flow order:
 
 Each partition contains ``hacc_slice_in`` (input register), ``hacc_probe``
 (the probe pipeline), ``hacc_table`` (eight bank wrappers with their MBIST
-muxes), ``hacc_slice_drain`` (the drain sweep and the table clear) and
-``hacc_slice_mbist`` (a March engine on all eight banks).
+muxes, and the deep-line flags ``hacc_deep_lines``), ``hacc_slice_drain``
+(the drain sweep and the table clear) and ``hacc_slice_mbist`` (a March
+engine on all eight banks).
 
 Clocks, modes and resets
 ------------------------
@@ -179,7 +180,8 @@ reach the far slices in one cycle.
 Probe pipeline
 --------------
 
-A probe reads one line, the same address in all eight banks. In the next cycle
+A probe reads one line, the same address in the banks that can hold the
+line's entries (the read rule below). In the next cycle
 the eight IDs are compared with the posting's ID, the first match or else the
 lowest-numbered empty slot is selected, and the new word is registered for the
 write. A posting that hits an entry updated in the cycle before must see the
@@ -197,6 +199,46 @@ one ID follow each other, the second takes the score from the first one's
 write register and not from the bank. With this two-deep merge no probe works
 on a stale line, and no result depends on what the macro returns for a read
 and a write to one address in one cycle.
+
+Read rule. Entries are added only within a query, each at the lowest empty
+slot, and only a sweep or a clear empties a line, and then the whole line, so
+the valid entries of a line are always its first slots. Each line has a
+deep-line flag (128 flops a slice, ``hacc_deep_lines``):
+
+- A probe of a line reads banks 0 to 4, and banks 5, 6 and 7 as well when the
+  line's flag is set. The flag is read in the cycle in which the banks sample
+  the read address. A bank that is not read gives its word as empty to the
+  compare.
+- The flag is set by the edge that writes an insert of a new ID into slot 5,
+  6 or 7 of the line, the same edge that writes the bank. A hit on an entry
+  does not change it.
+- The flag is reset by the edge at which the drain sweep writes the line
+  empty, and by the edge at which the table clear writes it empty. The clear
+  runs after every release of ``rst_n`` (functional mode) and after every
+  MBIST run, so both leave every flag reset. MBIST's own writes leave the
+  flags alone.
+- In ``test_mode`` the flags are scan flops and hold pattern data after scan.
+  The reset that must follow the fall of ``test_mode`` (interface
+  description, Resets) runs the clear, which resets them with the table.
+- The drain sweep, the table clear and MBIST read all eight banks.
+
+A flag that reads 1 for a line with nothing in slots 5 to 7 only costs the
+power of three reads. A flag that reads 0 for a line with an entry there would
+lose that entry, so the flag is set no later than the edge that writes the
+bank. A flag read in the cycle of its own update is stale in the way that the
+bank data is, and the two-deep merge above covers both. For example, a line
+with five entries is read from banks 0 to 4, and a posting that inserts into
+slot 5 sets the flag; a posting of another ID to that line one cycle later
+still reads banks 0 to 4 and finds slot 5 in the write register, and the next
+one reads all eight banks.
+
+At the sustained workload the banks read 16% fewer words than when every
+probe read all eight (the workload run, 169,411 against 201,856 bank reads),
+and most of a bank's power is its read clock (Scan, MBIST and the TAP,
+below, on the register files' clock gates). A count of the
+entries in each line would save more (27%), but its 384 flops and their select
+took the partition to 56% utilization against the 52% that the floorplan is
+built for, and the flag takes 128.
 
 If the line holds the ID or an empty slot, the new word is written. If the
 line is full without a match, the posting goes back to the read stage with the
@@ -359,8 +401,8 @@ the register files (below).
 Each register file port is clocked through a clock gate of its own, which
 passes an edge only in a cycle that reads or writes that port. The register
 file's Liberty charges its clock pins on every edge, about 2.2 mW a port at
-800 MHz, and a probe reads all eight banks of a line but writes only one of
-them. The banks are idle in test mode, since ``test_mode`` holds their
+800 MHz, and a probe reads five or eight banks of a line (the read rule,
+Probe pipeline) but writes only one of them. The banks are idle in test mode, since ``test_mode`` holds their
 enables low, so these gates have their test enable tied low and leave the
 banks unclocked in shift and capture.
 

@@ -1,10 +1,11 @@
 // Probe pipeline of the table slice.
-// A posting reads its line from all eight banks. In the next cycle its ID is
-// compared with the eight slots while its increment is added to every slot
-// score, and the hit, or else an insert into the first empty slot, is
-// registered for the write. The bank data is first merged with the two writes
-// that the read can miss. A posting that finds neither its ID nor an empty
-// slot goes back to read the next line, and after its last line it spills.
+// A posting reads its line from the banks that hold its entries. In the next
+// cycle its ID is compared with the eight slots while its increment is added
+// to every slot score, and the hit, or else an insert into the first empty
+// slot, is registered for the write. The bank data is first merged with the
+// two writes that the read can miss. A posting that finds neither its ID nor
+// an empty slot goes back to read the next line, and after its last line it
+// spills.
 module hacc_probe
   import hacc_pkg::*;
 (
@@ -28,6 +29,7 @@ module hacc_probe
   output logic [PROBE_WIDTH-1:0]                 write_enable,
   output logic [LINE_BITS-1:0]                   write_line,
   output logic [ENTRY_BITS-1:0]                  write_entry,
+  output logic                                   write_insert,
 
   // spill output
   output logic                                   spill_valid,
@@ -61,6 +63,7 @@ module hacc_probe
   logic [LINE_BITS-1:0]   write_line_q;
   logic [SCORE_BITS-1:0]  write_score_q;
   logic [ID_BITS-1:0]     write_id_q;
+  logic                   write_insert_q;
   logic [SCORE_BITS-1:0]  sampled_score_q;
   logic [ID_BITS-1:0]     sampled_id_q;
 
@@ -236,6 +239,7 @@ module hacc_probe
     write_line_q <= compare_line_q;
     write_score_q <= result_score;
     write_id_q <= compare_id_q;
+    write_insert_q <= !any_match;
   end
 
   assign write_pending = |write_slot_q;
@@ -255,6 +259,7 @@ module hacc_probe
   assign write_enable = write_slot_q;
   assign write_line = write_line_q;
   assign write_entry = {1'b1, write_score_q, write_id_q};
+  assign write_insert = write_insert_q;
 
   // retry register
   // A miss on the last line with the spill register still full is replayed

@@ -2,10 +2,10 @@
 //
 // The register file draws its clock pins' energy on every rising edge,
 // whether it reads or writes or not, so each port is clocked only in the
-// cycles that use it. A probe reads all eight banks of a line but writes one
-// of them. The test enable is tied low: the banks are idle in test mode
-// (their enables are held low there), so shift and capture leave them
-// unclocked.
+// cycles that use it. A probe reads the banks that hold its line's entries
+// and writes one of them. The test enable is tied low: the banks are idle in
+// test mode (their enables are held low there), so shift and capture leave
+// them unclocked.
 module hacc_ram_1r1w_128x64 (
   input  logic        clk,
   input  logic        read_enable,

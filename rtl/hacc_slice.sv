@@ -62,6 +62,7 @@ module hacc_slice
   logic [PROBE_WIDTH-1:0] probe_write_enable;
   logic [LINE_BITS-1:0]   probe_write_line;
   logic [ENTRY_BITS-1:0]  probe_write_entry;
+  logic                   probe_write_insert;
   logic                   probe_busy;
 
   logic                   drain_hold;
@@ -128,6 +129,7 @@ module hacc_slice
     .write_enable(probe_write_enable),
     .write_line(probe_write_line),
     .write_entry(probe_write_entry),
+    .write_insert(probe_write_insert),
     .spill_valid(spill_valid),
     .spill_ready_last(spill_ready_last),
     .spill_id(spill_id),
@@ -138,11 +140,13 @@ module hacc_slice
   hacc_table u_table (
     .clk(clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .probe_read_enable(probe_read_enable),
     .probe_read_line(probe_read_line),
     .probe_write_enable(probe_write_enable),
     .probe_write_line(probe_write_line),
     .probe_write_entry(probe_write_entry),
+    .probe_write_insert(probe_write_insert),
     .drain_active(drain_active),
     .drain_read_enable(drain_read_enable),
     .drain_read_line(drain_read_line),

@@ -2,9 +2,10 @@
 #
 # The platform holds a quarter of every track back from global routing, which
 # left a few gcell edges near the middle of the core one or two tracks over.
-# The detailed router finishes this block with room to spare, so 10% are held
-# back here instead.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+# The detailed router finishes this block with room to spare at 15%. At 10%
+# it left about 300 faults where the waist crosses the two inner bank
+# columns, the only way from the outer banks' pins to the spine.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 
 # Bank pin edges
 #

@@ -65,3 +65,32 @@ foreach entry $banks {
 }
 
 
+# Deep-line flags
+#
+# The flags (128 flops and their read select) serve only the read enables
+# of the last three banks. Left to the placer they went to the north-east
+# of the spine, pushed the probe's logic west and crowded the waist's
+# crossing of the west inner column (131% at global route, 334 faults
+# after detailed routing). They are held in the south of the spine, which
+# the other logic leaves nearly empty, between the hold-buffer bands.
+set deep_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_table/u_deep_lines/* [$inst getName]]} {
+    lappend deep_cells $inst
+  }
+}
+if {[llength $deep_cells] == 0} {
+  utl::error FLW 905 "no cells of the deep-line flags found"
+}
+set spine_west [expr {[lindex $columns 1 0] + $bank_width + $band_start}]
+set spine_east [expr {[lindex $columns 2 0] - $band_start}]
+set deep_top [expr {$column_bottom + 24.0}]
+set region [odb::dbRegion_create $block deep_lines]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($spine_west * $dbu)}] [expr {round($column_bottom * $dbu)}] \
+  [expr {round($spine_east * $dbu)}] [expr {round($deep_top * $dbu)}]
+foreach inst $deep_cells {
+  $region addInst $inst
+}
+utl::info FLW 906 [format "deep-line flags: %d cells in %.1f to %.1f um by %.1f to %.1f um" \
+  [llength $deep_cells] $spine_west $spine_east $column_bottom $deep_top]
