@@ -160,7 +160,8 @@ edge 8, counted from the accepting edge. The limit is 10.
    * - 1
      - hash register
    * - 2
-     - crossbar source register
+     - crossbar source register, a copy in each slice queue that takes the
+       slots targeting that queue
    * - 3
      - slice queue write
    * - 4

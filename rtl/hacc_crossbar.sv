@@ -1,6 +1,7 @@
-// Crossbar source register and the four slice queues. Every slot of the
-// source register is offered to all four queues with its target slice, and
-// each queue writes its own postings of the beat in slot order in one cycle.
+// Crossbar to the four slice queues. Every slot of the hash registers is
+// offered to all four queues with its target slice, each queue registers the
+// slots that target it in its own copy of the source register, and writes
+// them in slot order in the next cycle.
 module hacc_crossbar
   import hacc_pkg::*;
 (
@@ -38,42 +39,15 @@ module hacc_crossbar
     end
   end
 
-  // source register
-  logic [SLOTS-1:0][SLICES-1:0]    target_q;
-  logic [SLOTS-1:0][WORD_BITS-1:0] word_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      target_q <= '0;
-    else
-      target_q <= target;
-  end
-
-  for (genvar s = 0; s < SLOTS; s++) begin : gen_source
-    logic                 source_clk;
-    logic [WORD_BITS-1:0] slot_word_q;
-
-    hacc_clock_gate u_source_gate (
-      .clk(clk),
-      .enable(in_valid[s]),
-      .test_enable(scan_en),
-      .gated_clk(source_clk)
-    );
-
-    always_ff @(posedge source_clk) begin
-      slot_word_q <= {in_id[s], in_incr[s], in_line[s]};
-    end
-
-    assign word_q[s] = slot_word_q;
-  end
-
-  // write enables by slice
-  logic [SLICES-1:0][SLOTS-1:0] write_enable;
+  // slot words
+  logic [SLOTS-1:0][WORD_BITS-1:0] word;
+  logic [SLICES-1:0][SLOTS-1:0]    queue_target;
 
   always_comb begin
-    for (int k = 0; k < SLICES; k++) begin
-      for (int s = 0; s < SLOTS; s++)
-        write_enable[k][s] = target_q[s][k];
+    for (int s = 0; s < SLOTS; s++) begin
+      word[s] = {in_id[s], in_incr[s], in_line[s]};
+      for (int k = 0; k < SLICES; k++)
+        queue_target[k][s] = target[s][k];
     end
   end
 
@@ -84,8 +58,8 @@ module hacc_crossbar
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .write_enable(write_enable[0]),
-    .write_word(word_q),
+    .in_target(queue_target[0]),
+    .in_word(word),
     .req_valid(req_valid[0]),
     .req_ready(req_ready[0]),
     .req_id(req_id[0]),
@@ -98,8 +72,8 @@ module hacc_crossbar
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .write_enable(write_enable[1]),
-    .write_word(word_q),
+    .in_target(queue_target[1]),
+    .in_word(word),
     .req_valid(req_valid[1]),
     .req_ready(req_ready[1]),
     .req_id(req_id[1]),
@@ -112,8 +86,8 @@ module hacc_crossbar
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .write_enable(write_enable[2]),
-    .write_word(word_q),
+    .in_target(queue_target[2]),
+    .in_word(word),
     .req_valid(req_valid[2]),
     .req_ready(req_ready[2]),
     .req_id(req_id[2]),
@@ -126,8 +100,8 @@ module hacc_crossbar
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .write_enable(write_enable[3]),
-    .write_word(word_q),
+    .in_target(queue_target[3]),
+    .in_word(word),
     .req_valid(req_valid[3]),
     .req_ready(req_ready[3]),
     .req_id(req_id[3]),
@@ -137,6 +111,6 @@ module hacc_crossbar
   );
 
   assign request_taken = req_valid & req_ready;
-  assign empty = target_q == '0 && &queue_empty;
+  assign empty = &queue_empty;
 
 endmodule

@@ -1,7 +1,8 @@
-// Queue of one slice. Up to four postings a cycle are written in slot order,
-// each at the write pointer plus the number of earlier slots written with it,
-// and the oldest one moves to the output register that drives the
-// partition's request port. The entries are interleaved over four banks by
+// Queue of one slice. The queue keeps its own copy of the crossbar's source
+// register, a word and a target bit for each slot, and up to four postings a
+// cycle are written from it in slot order, each at the write pointer plus the
+// number of earlier slots written with it. The oldest one moves to the output
+// register that drives the partition's request port. The entries are interleaved over four banks by
 // the low bits of their index, so the writes of one cycle always land in
 // different banks and a bank needs one write multiplexer for all its entries.
 module hacc_slice_queue
@@ -11,9 +12,9 @@ module hacc_slice_queue
   input  logic                            rst_n,
   input  logic                            scan_en,
 
-  // from the crossbar source register
-  input  logic [SLOTS-1:0]                write_enable,
-  input  logic [SLOTS-1:0][ID_BITS+INCR_BITS+LINE_BITS-1:0] write_word,
+  // from the hash registers, with this slice's target bits
+  input  logic [SLOTS-1:0]                in_target,
+  input  logic [SLOTS-1:0][ID_BITS+INCR_BITS+LINE_BITS-1:0] in_word,
 
   // partition request port
   output logic                            req_valid,
@@ -34,6 +35,38 @@ module hacc_slice_queue
   logic [POINTER_BITS:0]   count_q;
   logic                    out_valid_q;
   logic [WORD_BITS-1:0]    out_word_q;
+
+  // source register copy
+  // Each slot word is taken only by the queue that it targets, so the long
+  // wires from the hash registers end at four flops and the word's fanout
+  // to the entries stays inside this queue.
+  logic [SLOTS-1:0]                write_enable;
+  logic [SLOTS-1:0][WORD_BITS-1:0] write_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_enable <= '0;
+    else
+      write_enable <= in_target;
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_source
+    logic                 source_clk;
+    logic [WORD_BITS-1:0] slot_word_q;
+
+    hacc_clock_gate u_source_gate (
+      .clk(clk),
+      .enable(in_target[s]),
+      .test_enable(scan_en),
+      .gated_clk(source_clk)
+    );
+
+    always_ff @(posedge source_clk) begin
+      slot_word_q <= in_word[s];
+    end
+
+    assign write_word[s] = slot_word_q;
+  end
 
   // write positions
   logic [SLOTS-1:0][POINTER_BITS-1:0] position;
@@ -127,6 +160,6 @@ module hacc_slice_queue
   assign req_incr = out_word_q[LINE_BITS +: INCR_BITS];
   assign req_line = out_word_q[LINE_BITS-1:0];
 
-  assign empty = count_q == '0 && !out_valid_q;
+  assign empty = write_enable == '0 && count_q == '0 && !out_valid_q;
 
 endmodule
