@@ -549,8 +549,9 @@ the queues and 29.7 um for the other units.
 
 The height sets the width at 2.5:1, and the side columns take what the row
 of partitions leaves. Each holds one stage of the through-bus, 544 scan
-flops with their hold buffers, in a fence of 8.1 um along the edge. The die
-is 57,772 um2.
+flops with their hold buffers, in a fence along the edge: 9.18 um for the
+first stage, whose flops each drive the first hop through an INVx13 beside
+them, and 8.1 um for the second. The die is 57,772 um2.
 
 Budgets
 -------

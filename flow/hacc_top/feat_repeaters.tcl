@@ -14,6 +14,14 @@ for {set k 0} {$k < 3} {incr k} {
   lappend stops [expr {[slice_x $k] + $slice_width + $channel_width / 2}]
 }
 
+# The first stage's flops have only QN, and the inverter behind each one
+# drives the first hop across u_slice0 (about 95 um). From an INVx1 the
+# repair rebuilt that hop with four or five small buffers a bit, so the
+# inverter becomes an INVx13 beside its flop and is kept out of the repair
+# with its net. That keeps both the polarity and the cell count.
+set launch_master [[ord::get_db] findMaster INVx13_ASAP7_75t_L]
+set launchers 0
+
 set stage2 [$block findRegion feat_stage2]
 set repeaters 0
 set repeater_nets {}
@@ -25,6 +33,64 @@ foreach inst [$stage2 getRegionInsts] {
   set data_pin [$inst findITerm D]
   set net [$data_pin getNet]
   set y [lindex [$inst getLocation] 1]
+
+  # launch inverter, in place of the cells between the two stages, which
+  # timing-driven placement may have made a chain of buffers
+  set chain {}
+  set chain_net $net
+  while {1} {
+    set driver ""
+    foreach iterm [$chain_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength $chain] > 40} {
+      set names {}
+      foreach cell $chain {
+        lappend names "[$cell getName] ([[$cell getMaster] getName])"
+      }
+      utl::error FLW 15 "through-bus bit [$inst getName] has no first-stage flop behind it: [join $names {, }], net [$chain_net getName]"
+    }
+    if {[[$driver getMaster] isSequential]} {
+      break
+    }
+    lappend chain $driver
+    set chain_net [[$driver findITerm A] getNet]
+  }
+  set inverters 0
+  foreach cell $chain {
+    if {[string match INV* [[$cell getMaster] getName]]} {
+      incr inverters
+    }
+  }
+  if {$inverters % 2 != 1} {
+    utl::error FLW 16 "through-bus bit [$inst getName] has $inverters inverters behind its first stage"
+  }
+  foreach cell $chain {
+    set output [[$cell findITerm Y] getNet]
+    if {[llength [$output getITerms]] != 2} {
+      utl::error FLW 17 "through-bus bit [$inst getName]: [$cell getName] drives more than the bus"
+    }
+  }
+  foreach cell $chain {
+    set output [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    if {$output ne $net} {
+      odb::dbNet_destroy $output
+    }
+  }
+  set launcher [odb::dbInst_create $block $launch_master "feat_launch_$bits"]
+  [$launcher findITerm A] connect $chain_net
+  [$launcher findITerm Y] connect $net
+  lassign [$driver getLocation] flop_x flop_y
+  $launcher setLocation [expr {$flop_x + [[$driver getMaster] getWidth]}] $flop_y
+  $launcher setPlacementStatus PLACED
+  $launcher setDoNotTouch 1
+  [$block findRegion feat_stage1] addInst $launcher
+  lappend repeater_nets $net
+  incr launchers
+
   $data_pin disconnect
   set index 0
   foreach x $stops {
@@ -45,4 +111,4 @@ foreach inst [$stage2 getRegionInsts] {
 foreach net $repeater_nets {
   $net setDoNotTouch 1
 }
-utl::info FLW 14 "$bits through-bus bits got $repeaters repeaters"
+utl::info FLW 14 "$bits through-bus bits got $repeaters repeaters and $launchers launch inverters"

@@ -35,8 +35,9 @@ global bump_pitch bump_origin_x bump_origin_y
 # strips and the core margins, about 152 um, and an outline of 2.5:1 then
 # leaves about 22 um for each column beside the row of partitions. A column
 # holds one stage of the through-bus, 544 scan flops with their inverters
-# and hold buffers (about 420 um2 once placed), in a fence of 8.1 um along
-# the die's edge, beside the bus's pins.
+# and hold buffers (about 420 um2 once placed), in a fence of 8.1 um (9.18
+# for the first stage's launch inverters) along the die's edge, beside the
+# bus's pins.
 #
 # Channels: the largest width under 12 um that makes the distance from one
 # partition to the next a whole number of M5 pitches (0.048 um). With the

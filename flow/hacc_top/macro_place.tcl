@@ -83,7 +83,10 @@ $east_bank setPlacementStatus FIRM
 # missed its 1.25 ns bound. The spill buffer and its MBIST engine join it
 # too, although the banks stand in the corners: the two arbiters share the
 # bank-full state, and logic left near both banks crossed the die several
-# times in one cycle. Only the bank ports run out to the corners. The MBIST
+# times in one cycle. Only the bank ports run out to the corners. The spill
+# MBIST engine stands in the merge fence with the drain, which reads the
+# same bank data. East of the merge, the west bank's 64 read data bits ran
+# about 270 um to it and took 444 repair buffers with the drain's. The MBIST
 # sequencer joins it as well: it reads every slice's done and fail pins on
 # their north edges and drives post_ready's hold, and from the south strip
 # those paths missed by 75 ps. Only its two synchronized levels to and from
@@ -144,7 +147,7 @@ set unit_fences {
   u_test/u_clk_mux_slice2/* queue2
   u_test/u_clk_mux_slice3/* queue3
   u_test/u_clk_mux_top/*    merge
-  u_test/u_spill_mbist/* north_strip
+  u_test/u_spill_mbist/* merge
   u_test/u_rst_sync*/*   north_strip
   u_test/u_mbist_seq/*   north_strip
   u_test/u_phase_gen/*   phase_gen
@@ -217,10 +220,13 @@ foreach inst $members(feat) {
   }
 }
 
-set stage_width 8.1
+# The first stage's fence is a few sites wider than the second's for its
+# INVx13 launch inverters (feat_repeaters.tcl).
+set stage1_width 9.18
+set stage2_width 8.1
 set slice_top [expr {$slice_y + $slice_height}]
-set west_edge [expr {$core_margin + $stage_width}]
-set east_edge [expr {$die_width - $core_margin - $stage_width}]
+set west_edge [expr {$core_margin + $stage1_width}]
+set east_edge [expr {$die_width - $core_margin - $stage2_width}]
 fence feat_stage1 [list [list $core_margin $slice_y $west_edge $slice_top]] $west_cells
 fence feat_stage2 [list [list $east_edge $slice_y [expr {$die_width - $core_margin}] $slice_top]] \
   $east_cells
