@@ -80,6 +80,16 @@ foreach pin [get_pins -hierarchical */A] {
     utl::warn FLW 44 "slew [format %.1f $slew] ps at [get_full_name $pin], driven by no cell"
   }
   foreach driver $drivers {
+    set kept [$driver isDoNotTouch]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+        set kept 1
+      }
+    }
+    if {$kept} {
+      utl::warn FLW 46 "slew [format %.1f $slew] ps at [get_full_name $pin], driven by [$driver getName], which is kept as built"
+      continue
+    }
     set inst [get_cells [$driver getName]]
     set master [get_property $inst ref_name]
     if {![dict exists $stronger $master]} {
