@@ -20,6 +20,88 @@ foreach fence $::top_fences {
 }
 adopt_fenced_cells [$block getInsts]
 
+# Phase 0 to the copies of the top's clock mux
+#
+# The tree builder copies the top's clock mux near its loads, and the
+# placement's repair had buffered phase 0 to the mux as a data net. The
+# copies' phase inputs then hung on that net at different points of a chain
+# of small buffers, and in the test modes the registers of one copy were
+# clocked 370 ps after those of the next at SS (a shift hold miss of
+# 113 ps). The buffers behind the net that the tree builder made for the
+# copies are taken out, and one buffer at the middle of the copies drives
+# all their phase inputs on one net.
+set feed_pins {}
+set feed_xs {}
+set feed_ys {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] eq "u_test/u_clk_mux_top/u_mux"
+      || [string match clone_*_u_test_u_clk_mux_top_u_mux [$inst getName]]} {
+    lappend feed_pins [$inst findITerm B1]
+    lassign [$inst getLocation] x y
+    lappend feed_xs $x
+    lappend feed_ys $y
+  }
+}
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set source_net [[lindex $feed_pins 0] getNet]
+while {1} {
+  set driver [net_driver_inst $source_net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+      || [string match *clkgate_enable* [$driver getName]]} {
+    break
+  }
+  set source_net [[$driver findITerm A] getNet]
+}
+foreach pin $feed_pins {
+  $pin disconnect
+}
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  set pending [list $source_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set changed 1
+      } else {
+        lappend pending $output
+      }
+    }
+  }
+}
+set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] phase_feed_top]
+[$feed findITerm A] connect $source_net
+set feed_output [odb::dbNet_create $block phase_feed_top_net]
+[$feed findITerm Y] connect $feed_output
+foreach pin $feed_pins {
+  $pin connect $feed_output
+}
+set count [llength $feed_xs]
+$feed setLocation [expr {round([tcl::mathop::+ {*}$feed_xs] / double($count))}] \
+  [expr {round([tcl::mathop::+ {*}$feed_ys] / double($count))}]
+$feed setPlacementStatus PLACED
+$feed setDoNotTouch 1
+$feed_output setDoNotTouch 1
+adopt_fenced_cells [list $feed]
+utl::info FLW 26 "phase 0 to the top's clock mux and its [expr {$count - 1}] copies on one net, $removed buffers removed"
+
 # Spill banks on an early branch
 #
 # Each spill bank hangs on the output of an ungated tree buffer within

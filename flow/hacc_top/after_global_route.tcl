@@ -11,6 +11,21 @@ source [file join [file dirname [info script]] hold_repair.tcl]
 set block [ord::get_db_block]
 estimate_parasitics -global_routing
 
+# setup repair on the global routes
+# The flow's repair_design at this step also buffers the nets that run
+# over the partitions against switching neighbours, which no limit asks
+# for. Release 1.2 had no room for it and the repair was taken back; with
+# the scan_en tree and the launch inverters it found room, added 24,183
+# buffers and overflowed global routing. The flow's repair is skipped
+# (SKIP_INCREMENTAL_REPAIR) and setup alone is repaired here, with the
+# flow's margins.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+adopt_fenced_cells [$block getInsts]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # hold repair, then the new cells legalized and their nets routed
 proc repair_hold_and_route {} {
   repair_hold_with_delay_cells
@@ -49,3 +64,4 @@ estimate_parasitics -global_routing
 puts "hold with the test phases beside clk, not repaired:"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_checks -path_delay min -digits 1 -fields {fanout cap slew}

@@ -96,3 +96,4 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/after_cts.tcl
 export TOP_HOLD_MARGIN = -1
 export HOLD_SLACK_MARGIN = -1000
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/after_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
