@@ -100,6 +100,8 @@ proc drives_clock {inst} {
 # cell that neither the flow named nor synthesis made is unclassified.
 set labels {
   through_bus "through-bus repeaters"
+  strip       "strip repeaters"
+  scan_en     "scan_en tree"
   port        "port buffers"
   clock       "clock tree"
   setup       "setup repair"

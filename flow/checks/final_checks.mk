@@ -93,6 +93,24 @@ $(FINAL_TIMING)/phase_spread_%.txt: $(PHASE_SPREAD_INPUTS) $(FINAL_TOP_SPEF_slow
 	  $(call layout_script,flow/checks/phase_spread.tcl,$(FINAL_TIMING)/phase_spread_$*.log)
 	@test -s $@
 
+# Settling time of scan_en from the port to its last load, in both levels'
+# netlists at SS and FF: a report for the integration notes.
+SETTLING_INPUTS = $(FINAL_TIMING_INPUTS) flow/checks/scan_en_settling.tcl
+.PHONY: scan-en-settling
+scan-en-settling: $(foreach corner,$(FINAL_CORNERS),$(FINAL_TIMING)/scan_en_settling_$(corner).txt)
+	@cat $^
+
+$(FINAL_TIMING)/scan_en_settling_%.txt: $(SETTLING_INPUTS) $(FINAL_TOP_SPEF_slow) $(FINAL_TOP_SPEF_fast)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@TIMING_CORNER=$* SETTLING_REPORT=$@ \
+	  TIMING_CELL_LIBS='$(call slice_corner_libs,$*)' TIMING_MACRO_LIBS='$(FINAL_MACRO_LIBS)' \
+	  TIMING_MACROS='$(FINAL_MACROS)' TIMING_INSTANCES='$(FINAL_INSTANCES)' \
+	  TIMING_TOP_NETLIST=$(FINAL_TOP_NETLIST) TIMING_SLICE_NETLIST=$(FINAL_SLICE_NETLIST) \
+	  TIMING_TOP_SPEF=$(FINAL_TOP_SPEF_$*) TIMING_SLICE_SPEF=$(FINAL_SLICE_SPEF_$*) \
+	  $(call layout_script,flow/checks/scan_en_settling.tcl,$(FINAL_TIMING)/scan_en_settling_$*.log)
+	@test -s $@
+
 # The clock of the core is cut to 500 ps and the hold margin raised to
 # 400 ps in one copy of the constraints, another names a port that does not
 # exist and a third leaves out scan_clk. A missing partition SPEF must

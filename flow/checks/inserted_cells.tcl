@@ -60,11 +60,23 @@ proc inserted_origin {name} {
   if {[regexp {^feat_repeater_[0-9]+_[0-9]+$} $leaf]} {
     return {through_bus feat_repeater}
   }
+  if {[regexp {^feat_launch_[0-9]+$} $leaf]} {
+    return {through_bus feat_launch}
+  }
+  if {[regexp {^(slot|stream)_repeater_[0-9]+$} $leaf -> kind]} {
+    return [list strip ${kind}_repeater]
+  }
+  if {[regexp {^scan_en_(leaf|node)_[0-9]+$} $leaf -> kind]} {
+    return [list scan_en scan_en_$kind]
+  }
   if {[regexp {^clkbuf_} $leaf]} {
     return {clock clkbuf}
   }
   if {[regexp {^phase_delay_[0-9]+_[0-9]+$} $leaf]} {
     return {clock phase_delay}
+  }
+  if {$leaf eq "phase_feed_top"} {
+    return {clock phase_feed}
   }
   if {[regexp {^([a-z_]+?)[0-9]+$} $leaf -> prefix] && [dict exists $::inserted_prefixes $prefix]} {
     return [list [dict get $::inserted_prefixes $prefix] $prefix]
