@@ -464,3 +464,14 @@ probe.
      - 
      - 
      - 
+   * - :doc:`read_rule`, read-rule check of the banks as an extra bench
+       (partition mutants 30 of 30 and 18 of 20)
+     - 0628c56
+     - hacc_slice
+     - function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
