@@ -33,13 +33,11 @@ set latest_pin ""
 set slew_at_latest 0.0
 set worst_slew 0.0
 foreach pin $loads {
-  set arrival [get_property $pin max_rise_arrival]
-  set fall [get_property $pin max_fall_arrival]
-  if {$arrival eq "" || $fall eq ""} {
+  set arrival [get_property $pin arrival_max]
+  if {$arrival eq "" || $arrival > 1e9} {
     puts "FAIL setup: no arrival of scan_en at [get_full_name $pin]"
     exit 1
   }
-  set arrival [expr {max($arrival, $fall)}]
   set slew [get_property $pin slew_max]
   set worst_slew [expr {max($worst_slew, $slew)}]
   if {$arrival > $latest} {
