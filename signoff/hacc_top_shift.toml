@@ -12,4 +12,4 @@ to_ns = 5291
 # which is of the sustained workload, so each copy is charged here with the
 # power of the partition's shift run instead. make shift-signoff holds this
 # figure to that run within 1%.
-macro_mw.hacc_slice = 13.636
+macro_mw.hacc_slice = 13.780
