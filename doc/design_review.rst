@@ -11,8 +11,9 @@ the revised plan. Rows F1 to F9 come from the same kind of reading of the
 outline that the die area goal asks for, once the first layouts had shown
 its cost, row F10 from a later reading of the top's north and south
 strips, rows T1 to T3 from a reading of the test modes' clocks and of
-the sign-off steps of release 1.0, and rows B1 to B3 from a reading of the
-bench and the project's timers after release 1.2. Each fix is now part of
+the sign-off steps of release 1.0, rows B1 to B3 from a reading of the
+bench and the project's timers after release 1.2, and rows E1 to E5 from a
+reading of the plan's second power and area round. Each fix is now part of
 the specification.
 
 The last column says whether the covering test or run has passed. The
@@ -23,8 +24,9 @@ bench of commit f214a37, and first passed with that of 665639d. Rows R1 to
 S3 were closed on the layouts of
 commit a8e1e45; rows F1 to F9 on the release build of the new outline
 (runs/release.rst), rows T1 to T3 on that of release 1.1, row F10 on
-the record run of release 1.2, and rows B1 to B3 with the bench of commit
-f214a37 on release 1.2's layouts.
+the record run of release 1.2, rows B1 to B3 with the bench of commit
+f214a37 on release 1.2's layouts, and rows E1 to E5 on the layouts of
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +417,74 @@ f214a37 on release 1.2's layouts.
        hold. This is listed, not changed.
      - ``make flat-timing`` and ``make flat-timing-negative``
      - passed: hold +5.9 ps on that path; the damaged inputs still fail
+   * - E1
+     - The three planned top-level changes (slot words at the queues,
+       launch inverters, the ``scan_en`` tree) remove at most about 5,100
+       buffers as counted on release 1.1, and fewer on release 1.2. The
+       slot words still cross 150 to 250 um from the hash registers to the
+       far queues, which the repair would buffer with about 650 cells, so
+       the top would come to about 16,000 against 15,500.
+     - medium
+     - The causes were counted again on release 1.2. The hash-to-queue
+       wires, the partitions' drain and spill streams and the spill banks'
+       ports get a repeater about every 90 um, placed on purpose and kept
+       out of the repair, and are counted in the target. The spill MBIST
+       engine joins the drain in the merge fence, which reads the same
+       bank data.
+     - ``make repair-nets`` and ``make buffer-causes`` on release 1.2 and
+       on release 1.3 (runs/power_round2.rst)
+     - passed: 15,010 buffers and inverters, 1,236 of them strip
+       repeaters
+   * - E2
+     - The first through-bus stage's scan flops have only QN, and an INVx1
+       restores the polarity and drives the 95 um first hop. The kit has no
+       strong flop, a BUFx4f beside the driver missed setup by 142 ps at
+       global route, and a buffer behind the inverter adds 544 cells to a
+       fence about 60% full.
+     - medium
+     - Each INVx1, with any buffers that timing-driven placement chained
+       behind it, is replaced by an INVx13 beside its flop, kept out of the
+       repair with its hop. The first stage's fence widens from 8.1 to
+       9.18 um. The bus keeps its two register stages.
+     - top global route and sign-off timing on ``feat_in`` to the first
+       channel; the fence's utilization
+     - passed: no repair buffer on the first hop (2,467 in release 1.2),
+       sign-off setup +78.5 ps at the top
+   * - E3
+     - A wire stage at the queue end sits behind the same long wire and
+       does not shorten it. The ingress credits are taken at the ingress and
+       returned when the slice takes the posting, so they already cover
+       such a stage; counting its words again loses up to four of nine
+       places, toward the 4-entry queue's 2.8 to 3.0 postings a cycle.
+     - medium
+     - A stage would go midway in the merge fence, with the credits
+       unchanged and the stage in the crossbar's empty flag. Timing did not
+       need one: the queue copies take the source register's edge, and the
+       crossbar's empty flag now includes each copy's target bits.
+     - ``test=workload`` (at least 3.0) and the barrier runs; the latency
+       assertion
+     - passed: 3.269 postings a cycle, latency unchanged, no stage added
+   * - E4
+     - A stage at the ninth edge contradicts the interface description's
+       eighth-edge write.
+     - low
+     - No stage was needed, so the write stays at edge 8 and the
+       specification and interface description stand; the specification's
+       edge table names the queue copies at edge 2.
+     - the bench's latency assertion
+     - passed
+   * - E5
+     - The plan asked for ``scan_en``'s "same input delay", but
+       ``scan_en`` is untimed at the top since F7, and a 1.25 ns path
+       would bring back the repair and the hidden paths that F7 removed.
+     - low
+     - ``scan_en`` stays untimed and static in each mode. Its tree is built
+       for transition and load after global placement, and its settling
+       time from the port to the last load is stated in the integration
+       notes.
+     - the top's electrical check; ``make scan-en-settling``; the
+       integration notes
+     - passed: transition within the library's 320 ps limit
 
 One smaller fault was fixed without a row. The die height in the first cut
 did not add up from its parts, and the specification now states the margins.

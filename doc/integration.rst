@@ -201,6 +201,13 @@ The clock muxes are plain gates, so ``clk`` must be stopped low while
 constraints assume that the tester changes ``scan_en`` only between shift
 and capture, with the phases stopped.
 
+``scan_en`` reaches 6,423 loads in both levels through a buffer tree, one
+branch for each fence of the top and each partition's pin. Its last load
+settles 412.5 ps after the port at SS (279.3 ps at FF), with at most
+202.2 ps of transition at any load (``make scan-en-settling`` on the
+release 1.3 layouts). The tester must therefore leave at least 0.5 ns
+between a change of ``scan_en`` and the next phase edge.
+
 In ``shift`` and ``capture`` the tester applies each input 1 to 4 ns after
 the phase that samples it rises at the registers, and strobes each output
 0.5 ns before that phase rises again. The fabric ports and chains 0 to 7

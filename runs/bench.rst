@@ -374,6 +374,47 @@ assert fewer reads. The control draw's other survivors are 95 (every
 write counted as an insert, which sets a flag only on a line that already
 has it) and 102 (the sweep request that lapses, as mutant 101 on main).
 
+Release 1.3 RTL
+---------------
+
+Release 1.3 brings the deep-line flags onto main and moves the crossbar's
+source register into the slice queues. The bench is that of f214a37,
+unchanged, and the read-rule check (runs/read_rule.rst) runs at the
+partition as an extra bench of the same twelve runs. The figures are from
+sign-off's checks on commit 10acc5d and its successors with the same RTL:
+the partition's record run (every check) and the top's run in CI (fresh
+clone of f7831a1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Lines and branches
+   * - top (design's bench)
+     - 29 of 30 (96.7%)
+     - 20 of 20
+     - 100% of 871, 100% of 344
+   * - partition, with the read-rule check
+     - 30 of 30 (1 equivalent)
+     - 18 of 20
+     - 100% of 284, 100% of 81
+   * - partition, design's bench alone (what binds at a release)
+     - 26 of 30 (86.7%)
+     - 18 of 20
+     - 100%, 100%
+
+The top's draw changed with the crossbar. Its one survivor is again the
+spill arbiter's pointer (``u_spill.last_grant_q[3]`` stuck at 1), for the
+reason given above. The partition's draw is that of the deep-line RTL: the
+four flag mutants that the design's bench cannot see (1, 3, 11, 13) are
+caught by the read-rule check, and the two control survivors are 95
+(``any_match`` stuck at 0 in ``write_insert_q``: every hit counted as an
+insert, which only sets a flag that is already set) and 102 (the sweep
+request lapse, as on release 1.2). test=workload still runs at 3.269
+postings a cycle in 8,583 cycles.
+
 Netlist simulations
 -------------------
 

@@ -475,3 +475,59 @@ probe.
      - 
      - 
      - 
+   * - :doc:`power_round2`, slot words at the queues, launch inverters,
+       ``scan_en`` tree, with the flow's repair after global routing
+       (working tree before bbaf274)
+     - 29469f7
+     - hacc_top
+     - global route
+     - 
+     - 
+     - 
+     - 119,319 (stopped, GRT-0232)
+     - not routed
+     - 
+   * - :doc:`power_round2`, the same with setup repaired in the hook
+       (working tree before bbaf274)
+     - 29469f7
+     - hacc_top
+     - final
+     - +58.7 at global route
+     - 0
+     - +6.7 at global route
+     - 1,322
+     - 0
+     - 5,051.0 (16,396 buffers and inverters)
+   * - :doc:`power_round2`, strip repeaters added (working tree before
+       bbaf274)
+     - 29469f7
+     - hacc_top
+     - global route
+     - +18.7
+     - 0
+     - -113.4 in the test phases
+     - 80
+     - not routed
+     - 
+   * - :doc:`power_round2`, phase feed to the top mux's copies, ``scan_en``
+       root at the port; sign-off ``--only slack,electrical``
+     - 10acc5d
+     - hacc_top
+     - final
+     - +78.5 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 80
+     - 0
+     - 4,902.0 (15,010 buffers and inverters)
+   * - :doc:`power_round2`, deep-line partition; sign-off ``--only
+       slack,electrical,power``
+     - 00df5b5
+     - hacc_slice
+     - final
+     - +98.0 (sign-off)
+     - 0
+     - +15.8 (sign-off)
+     - 
+     - 0
+     - 893.9 (52.8% placed)
