@@ -50,57 +50,77 @@ proc net_driver_inst {net} {
   }
   return ""
 }
-set source_net [[lindex $feed_pins 0] getNet]
-while {1} {
-  set driver [net_driver_inst $source_net]
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
-      || [string match *clkgate_enable* [$driver getName]]} {
-    break
+# With no copy there is nothing to even out. The walk back stops at the
+# tree builder's buffer in front of the copies: a layout without copies,
+# where it ran back to the phase generator, took out the common chain as
+# well, and the gap from phase 4 to phase 0 at SS fell from 1,673.2 ps
+# (release 1.2) to 1,506.6 ps.
+if {[llength $feed_pins] < 2} {
+  set feed_pins {}
+}
+set source_net ""
+if {[llength $feed_pins] > 0} {
+  set net [[lindex $feed_pins 0] getNet]
+  while {1} {
+    set driver [net_driver_inst $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match *clkgate_enable* [$driver getName]]} {
+      set source_net [[$driver findITerm Y] getNet]
+      break
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  set source_net [[$driver findITerm A] getNet]
+  if {$source_net eq ""} {
+    utl::warn FLW 27 "no buffer of the tree builder in front of the top mux's copies; phase 0 left as placed"
+    set feed_pins {}
+  }
 }
 foreach pin $feed_pins {
   $pin disconnect
 }
 set removed 0
-set changed 1
-while {$changed} {
-  set changed 0
-  set pending [list $source_net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {[llength [$output getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
-        set changed 1
-      } else {
-        lappend pending $output
+if {[llength $feed_pins] > 0} {
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set pending [list $source_net]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getITerms]] == 1} {
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $output
+          incr removed
+          set changed 1
+        } else {
+          lappend pending $output
+        }
       }
     }
   }
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] phase_feed_top]
+  [$feed findITerm A] connect $source_net
+  set feed_output [odb::dbNet_create $block phase_feed_top_net]
+  [$feed findITerm Y] connect $feed_output
+  foreach pin $feed_pins {
+    $pin connect $feed_output
+  }
+  set count [llength $feed_xs]
+  $feed setLocation [expr {round([tcl::mathop::+ {*}$feed_xs] / double($count))}] \
+    [expr {round([tcl::mathop::+ {*}$feed_ys] / double($count))}]
+  $feed setPlacementStatus PLACED
+  $feed setDoNotTouch 1
+  $feed_output setDoNotTouch 1
+  adopt_fenced_cells [list $feed]
+  utl::info FLW 26 "phase 0 to the top's clock mux and its [expr {$count - 1}] copies on one net, $removed buffers removed"
 }
-set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] phase_feed_top]
-[$feed findITerm A] connect $source_net
-set feed_output [odb::dbNet_create $block phase_feed_top_net]
-[$feed findITerm Y] connect $feed_output
-foreach pin $feed_pins {
-  $pin connect $feed_output
-}
-set count [llength $feed_xs]
-$feed setLocation [expr {round([tcl::mathop::+ {*}$feed_xs] / double($count))}] \
-  [expr {round([tcl::mathop::+ {*}$feed_ys] / double($count))}]
-$feed setPlacementStatus PLACED
-$feed setDoNotTouch 1
-$feed_output setDoNotTouch 1
-adopt_fenced_cells [list $feed]
-utl::info FLW 26 "phase 0 to the top's clock mux and its [expr {$count - 1}] copies on one net, $removed buffers removed"
 
 # Spill banks on an early branch
 #
