@@ -387,18 +387,18 @@ above.
      - IR VSS (%)
      - Where measured
    * - sustained workload
-     - 126.8 (26.2 a partition)
-     - 1.55 (1.46 + 0.09)
-     - 1.34 (1.23 + 0.11)
+     - 117.9 (24.35 a partition)
+     - 1.44 (1.35 + 0.09)
+     - 1.25 (1.14 + 0.11)
      - sign-off power and IR of both levels
    * - shift workload
-     - 61.2 (13.6 a partition)
-     - 0.79 (0.75 + 0.04)
-     - 0.67 (0.63 + 0.04)
+     - 61.8 (13.78 a partition)
+     - 0.80 (0.76 + 0.04)
+     - 0.68 (0.64 + 0.04)
      - sign-off power and IR of both levels at the shift workload
        (``make shift-signoff``)
 
-The figures are those of the release 1.2 build (runs/release.rst). Power and
+The figures are those of the release 1.3 build (runs/release.rst). Power and
 drop rest on the macros' typical views and the figures a macro given
 above, so they are estimates.
 

@@ -531,3 +531,25 @@ probe.
      - 
      - 0
      - 893.9 (52.8% placed)
+   * - :doc:`release`, release 1.3, ``make signoff SIGNOFF_FLAGS=--release``
+       from a clean checkout
+     - e381e96
+     - both
+     - sign-off
+     - +78.5 (top), +98.0 (partition)
+     - 0
+     - +5.5 (top), +15.8 (partition)
+     - 80
+     - 0
+     - 4,902.0 top, 893.9 partition
+   * - :doc:`release`, phase feed only for the mux's copies (working-tree
+       build, sign-off ``--only slack,electrical``)
+     - ea91673
+     - hacc_top
+     - final
+     - +66.6 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 
+     - 0
+     - 14,878 buffers and inverters

@@ -163,5 +163,14 @@ library's 320 ps limit, and the routed repair leaves 21 inputs of kept
 repeaters between 288 and 318 ps (its own aim is 90% of the limit), all
 behind the partitions' drain and spill pins.
 
+The release run of these layouts (runs/release.rst, Release 1.3) found
+one miss of the round's floors: the shift phases' closest pair, phase 4 to
+phase 0, came 1,506.6 ps apart at SS against 1.6 ns. In the release layout
+the tree builder made no copy of the top's clock mux, and the phase feed
+then took out the whole repaired chain from the phase generator to the
+mux. Commit ea91673 feeds the copies only where they exist; built from it,
+the closest pair is 1,683.9 ps apart at SS, with the top at 14,878 buffers
+and inverters, setup +66.6 ps and hold +5.7 ps by sign-off's slack check.
+
 Not done: no wire stage was tried, since the queue copies met timing
 without one.

@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Commit e381e96. Release 1.3 brings the deep-line flags into the partition
+and rebuilds the top's long wires (runs/power_round2.rst). The record of
+runs/signoff.csv was taken before the release run: the partition's by a
+whole run with ``--record`` (SIGNOFF PASS), the top's by runs with
+``--record --only`` of the checks that make its figures (lock, bench, size,
+placement, routing, slack, exceptions, constrained and sdc, then power once
+the partition's run stood), which renew only those figures. A clean
+checkout of e381e96, with an empty build folder linked under /var/cache,
+ran ``make signoff SIGNOFF_FLAGS=--release`` once: ``make signoff:
+PASS`` in 145 min, beside other runs on the machine. Its partition DEF is
+byte for byte that of the working build from which the record was taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - sign-off of hacc_slice
+     - SIGNOFF PASS, 29 checks, record 16 of 16; power 24.35 mW, setup
+       +98.0 ps, hold +15.8 ps; mutants 26 of 30 and 18 of 20 by the
+       design's bench (the read-rule check is an extra bench and does not
+       count at a release); coverage 100% of lines and branches; gatesim
+       24 of 24
+   * - sign-off of hacc_top
+     - SIGNOFF PASS, 31 checks, record 17 of 17; block power 117.88 mW,
+       setup +78.5 ps (func SS), hold +5.5 ps (func FF); IR 1.35% VDD and
+       1.14% VSS; mutants 29 of 30 and 20 of 20; gatesim 24 of 24
+   * - flat timing, both levels' netlists
+     - every mode at SS and FF at or above zero: func setup +71.3 ps (SS),
+       hold +6.2 ps (FF); shift and capture setup +172.9 ps, hold +6.2 ps
+   * - cell mix and hold buffers
+     - SLVT 11.21% of the partition's cells, 0% of the top's, 5.25% of the
+       whole; hold buffers 4.74%, 3.61% and 4.08% of the logic area
+   * - shift phases at the flops
+     - passed against the 1.5 ns limit; the closest pair is phase 4 to
+       phase 0, 1,506.6 ps at SS and 1,765.4 ps at FF, which misses the
+       round's own floor of 1.6 ns at SS (below)
+   * - routed floorplan
+     - passed: outline 2.50:1, channels 11.95 um, 8 chains of 793 to 794
+       scan flops at the top
+   * - hand-off views, timing reports, IR at the shift workload by the
+       project's script and by sign-off (61.8 mW, top 0.76% and 0.64%,
+       partition 0.04% a rail), scan shift, four-state reset, capture,
+       MBIST and TAP simulations of the final netlists
+     - every step passed
+
+The phase gap. In this layout the tree builder made no copy of the top's
+clock mux, and the new phase feed (``flow/hacc_top/after_cts.tcl``) walked
+back from the mux over the whole chain of repair buffers to the phase
+generator, took all ten out and drove the mux straight from the
+generator's inverter. Phase 0 then reached the top's registers earlier,
+and the gap from phase 4 to phase 0 at SS fell from 1,673.2 ps (release
+1.2) to 1,506.6 ps. The fix leaves phase 0 as placed when the mux has no
+copy and stops the walk at the tree builder's buffer in front of the
+copies when it has (commit ea91673). A build of that commit in the working
+tree, which is not a release run, gives the closest pair as phase 0 to
+phase 1, 1,683.9 ps at SS and 1,818.3 ps at FF; sign-off's slack and
+electrical checks pass with setup +66.6 ps and hold +5.7 ps at the top;
+flat timing reads func setup +63.2 ps and hold +6.2 ps; and the top has
+14,878 buffers and inverters. Release 1.3's layout and record stand as
+above, and a release run of ea91673 is still to be made.
+
+From the top's sign-off report::
+
+    PASS  slack        63 of 63 items passed, 2021 s
+    PASS  mutants      2 of 2 items passed, 3692 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hacc_top: 31 passed; not applicable: frozen, antenna, faults
+
 Bench cases after release 1.2
 -----------------------------
 

@@ -15,130 +15,143 @@ five staggered shift phases).
 
 ![Placed top level](runs/hacc_top_placed.png)
 
-Release 1.2, commit f3b444a. A clean checkout of 2be9cf8 (the same
-inputs, with newer documents and pictures) ran `make signoff
-SIGNOFF_FLAGS=--release`: `make signoff: PASS`, with SIGNOFF PASS on both
-levels and every project check passing (runs/release.rst). The partition's
-layout is that of release 1.1, unchanged; the top's record was taken by a
-run of its own (runs/signoff.csv).
-Release 1.2 changes the top alone: its north strip is parted at the drain
-merge, the shift phase generator stands at the middle of the south strip,
-and a repair stage on the routed database mends the last hold and slew
-misses. The top's buffers and inverters fell from 23,027 to 19,854, its
-hold buffers from 6.24% to 3.75% of its logic area and its own power from
-21.61 to 20.36 mW, and its hold slack rose from +4.1 to +5.6 ps
-(runs/power_recovery.rst). The RTL is frozen at commit 234df1f
-(runs/rtl_freeze.rst). A change of the RTL that reads fewer register-file
-words, the RTL of commit 5101bd7, is held back from main (see What is
-open). The bench has since gained cases for full lines, late slots and the
-drain time of a full table (commit f214a37); its figures below are from
-sign-off's bench, coverage, mutant and gatesim checks on that commit at
-both levels, with release 1.2's layouts. A clean checkout of 3200c09 (the
-bench without its last case, and the flat timing's fix) ran `make signoff
-SIGNOFF_FLAGS=--release`: `make signoff: PASS`, with the same layouts byte
-for byte (runs/release.rst, Bench cases after release 1.2).
+Release 1.3, commit e381e96. A clean checkout of that commit ran `make
+signoff SIGNOFF_FLAGS=--release`: `make signoff: PASS` in 145 min, with SIGNOFF
+PASS on both levels (record 16 of 16 and 17 of 17) and every project check
+passing (runs/release.rst, Release 1.3). Commit ea91673, after the release,
+changes the top's phase feed for the shift phases' spacing and has not had
+a release run (see What is open).
+
+Release 1.3 reads fewer register-file words and rebuilds the top's long
+wires:
+
+- The partition reads banks 5 to 7 of a line only while the line's
+  deep-line flag is set (the read rule in the specification, Probe
+  pipeline). Its power falls from 26.22 to 24.35 mW, at 52.8% placed
+  utilization.
+- Each slice queue keeps its own copy of the crossbar's source register,
+  the through-bus's first stage launches through an INVx13 beside each
+  flop, `scan_en` runs through a tree built on purpose, and the long wires
+  along the north strip (slot words, the partitions' drain and spill
+  streams, the spill banks' ports) get a repeater about every 90 um, all
+  kept out of the repair. The spill MBIST engine stands with the drain.
+- The top's buffers and inverters fall from 19,854 to 15,010 and the
+  block's power less the macros' fixed figures from 77.2 to 68.3 mW, both
+  within the round's targets (15,500 and 70.6 mW; runs/power_round2.rst).
+
+A read-rule check, a bench file that watches every probe's bank reads
+(tb/hacc_read_rule.sv), runs at the partition as an extra bench of the
+same twelve runs, because sign-off's design check refuses a bench that
+binds into the design (runs/read_rule.rst).
+
 Excerpts of the sign-off reports are in runs/signoff_hacc_slice.txt and
-runs/signoff_hacc_top.txt; releases 1.0 and 1.1 are recorded in
+runs/signoff_hacc_top.txt; releases 1.0 to 1.2 are recorded in
 runs/release.rst as well.
 
 ## Targets and results
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +86.1 ps, hold +16.3 ps; top: setup +33.9 ps, hold +5.6 ps (worst mode and corner, sign-off); flat across both levels, every mode at SS and FF: setup +28.3 ps, hold +5.9 ps (`make flat-timing` at commit eec6692, release 1.2's layouts) | met |
+| Core clock, setup and hold in func, shift and capture at SS and FF | 1.25 ns, 40 ps setup and 10 ps hold uncertainty | partition: setup +98.0 ps, hold +15.8 ps; top: setup +78.5 ps, hold +5.5 ps (worst mode and corner, sign-off); flat across both levels: func setup +71.3 ps (SS), hold +6.2 ps (FF), shift and capture setup +172.9 ps, hold +6.2 ps (`make flat-timing` in the release run) | met |
 | Sustained rate at half occupancy | at least 3.0 postings a cycle | 3.269 (bench run test=workload) | met |
 | First-probe latency | at most 10 cycles | 8 cycles in each slice (bench assertion) | met in the bench |
-| Cells | about 21,000 a partition, 16,000 of the top's own | 4,332 a partition and 18,336 of the top's own after synthesis; 6,001 and 34,372 logic cells routed | under the estimate; see the first synthesis record |
+| Cells | about 21,000 a partition, 16,000 of the top's own | 4,891 a partition and 18,634 of the top's own after synthesis; 6,657 and 30,172 logic cells routed | under the estimate; see the first synthesis record |
 | Macros | 34 | 34 (32 register files, 2 spill RAMs) | met |
 | Die area | at most 6,500 um2 a partition and 65,000 um2 the top (goals of the specification's limits) | partition 73.872 x 85.59 um (6,323 um2); top 380.052 x 152.01 um (57,772 um2) | met |
 | Outline | near 2.5:1, long side east-west | 2.50:1 | met |
-| Partition utilization | 52% | 51.5% routed | met |
+| Partition utilization | 52%, within 2 points | 52.8% placed, 53.3% routed (sign-off) | met |
 | Channels between partitions | at most 12 um | 11.952 um | met |
 | Pin edges | fabric north, through-bus west/east, test south | as specified (floorplan check, routed) | met |
 | Layers | partition M1 to M5, top M1 to M7, M8 and M9 power | no signal above M5 or M7 (routed) | met |
-| SLVT share | at most 35% of cells | partition 3.10%, top 0%, whole 1.27% | met |
-| Hold buffers | under 8% of cell area (the project aims at 6%) | partition 4.74%, top 3.75% (6.24% in release 1.1), whole 4.14% | met, and within the aim |
-| Static IR drop at the sustained workload | 0.3% partition, 2.1% top (the project aims 5% below each) | partition 0.09% VDD, 0.11% VSS; top 1.46% VDD, 1.23% VSS | met |
-| Static IR at 1.25 times the heavier workload, both levels | 3% a rail | the sustained workload is heavier (126.8 mW against the shift workload's 61.2 mW): (1.46% + 0.11%) x 1.25 = 1.96% by sign-off's figures | met |
-| Static IR at the shift workload (sign-off's power and IR checks) | as above | partition 13.64 mW, 0.04% a rail; top 61.2 mW, 0.75% VDD and 0.63% VSS | met |
-| Shift phases apart at the flops | at least 1.5 ns (the project aims at 1.6 ns) | 1.673 ns at SS (phase 4 to 0), 1.848 ns at FF | met |
-| Scan chains | 8 a domain, 40 at the pins | 8 x 77-78 a partition, 8 x 698-699 in the top's domain; all 40 flushed on the final netlists | met |
+| SLVT share | at most 35% of cells | partition 11.21%, top 0%, whole 5.25% | met |
+| Hold buffers | under 8% of cell area (the project aims at 6%) | partition 4.74%, top 3.61% (3.75% in release 1.2), whole 4.08% | met, and within the aim |
+| Static IR drop at the sustained workload | 0.3% partition, 2.1% top (the project aims 5% below each) | partition 0.09% VDD, 0.11% VSS; top 1.35% VDD, 1.14% VSS | met |
+| Static IR at 1.25 times the heavier workload, both levels | 3% a rail | the sustained workload is heavier (117.9 mW against the shift workload's 61.8 mW): (1.35% + 0.09%) x 1.25 = 1.80% by sign-off's figures | met |
+| Static IR at the shift workload (sign-off's power and IR checks) | as above | partition 13.78 mW, 0.04% a rail; top 61.8 mW, 0.76% VDD and 0.64% VSS | met |
+| Shift phases apart at the flops | at least 1.5 ns (the project aims at 1.6 ns) | 1.507 ns at SS (phase 4 to 0), 1.765 ns at FF | limit met, the 1.6 ns aim missed at SS (see What is open) |
+| Scan chains | 8 a domain, 40 at the pins | 8 x 94-95 a partition, 8 x 793-794 in the top's domain; all 40 flushed on the final netlists (release run) | met |
 | MBIST and TAP on the final netlist | every macro, IEEE 1149.1 | a stuck bit in each of the 34 macros reported through the TAP, IDCODE and BYPASS pass; one capture cycle of every flop matches the RTL | met |
-| Power at the sustained workload | (not a limit; the power recovery job aimed at 10% less of what is not a macro's fixed figure) | 126.8 mW, 26.2 mW a partition; 77.2 mW less the fixed figures (78.5 in release 1.1) | the job's target of 70.6 mW missed |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (bench of f214a37) | met |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 18 of 20 (bench of f214a37) | met |
+| Power at the sustained workload | (not a limit; the second power and area round aims at 70.6 mW less the macros' fixed figures) | 117.9 mW, 24.35 mW a partition; 68.3 mW less the fixed figures (77.2 in release 1.2) | within the round's target |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | met |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; partition 26 of 30 and 18 of 20 by the design's bench, 30 of 30 with the read-rule check | met |
 
 ### Power by part
 
-The 126.8 mW of the sustained workload (sign-off's power check on run
-test=workload, func at TT, release 1.2's release run) splits as below.
-Sign-off takes the macros' own power from their Liberty views and adds the
-specification's fixed figure to each instance, 1.5 mW a register file and
-0.8 mW a spill RAM. Each partition counts at the top with the 26.22 mW of
-its own run.
+The 117.9 mW of the sustained workload (sign-off's power check on run
+test=workload, func at TT, on the layouts of release 1.3; the partition's
+record run and the top's power run of commit e381e96's record) splits as
+below. Sign-off takes the macros' own power from their Liberty views and
+adds the specification's fixed figure to each instance, 1.5 mW a register
+file and 0.8 mW a spill RAM. Each partition counts at the top with the
+24.35 mW of its own run.
 
-| Part | Each partition | Four partitions | Top's own | Block |
-|---|---|---|---|---|
-| Standard cells and wires | 1.29 mW | 5.14 mW | 15.80 mW | 20.94 mW |
-| Macros by their Liberty views | 12.93 mW (8 register files) | 51.73 mW | 4.56 mW (2 spill RAMs) | 56.29 mW |
-| Fixed figures of the specification | 12.00 mW (8 x 1.5) | 48.00 mW | 1.60 mW (2 x 0.8) | 49.60 mW |
-| All | 26.22 mW | 104.87 mW | 21.96 mW | 126.83 mW |
+| Part | Each partition | Four partitions | Top's own | Block | Release 1.2 |
+|---|---|---|---|---|---|
+| Standard cells and wires | 1.39 mW | 5.56 mW | 14.32 mW | 19.88 mW | 20.94 mW |
+| Macros by their Liberty views | 10.96 mW (8 register files) | 43.85 mW | 4.56 mW (2 spill RAMs) | 48.41 mW | 56.29 mW |
+| Fixed figures of the specification | 12.00 mW (8 x 1.5) | 48.00 mW | 1.60 mW (2 x 0.8) | 49.60 mW | 49.60 mW |
+| All | 24.35 mW | 97.40 mW | 20.48 mW | 117.88 mW | 126.83 mW |
 
-The power recovery job's figure of 77.2 mW is the block less the fixed
-figures (20.94 + 56.29 mW). The standard cells' share splits at the top
-into 1.86 mW of clock tree and gates, 3.28 mW of registers and 10.66 mW of
-other logic and wires, and in a partition into 0.26, 0.33 and 0.70 mW. Of
-the register files' 12.93 mW, 11.74 mW is internal power at their clock
-pins and 1.03 mW leakage.
+The round's figure is the block less the fixed figures, 68.3 mW (19.88 +
+48.41) against 77.2 mW in release 1.2 and the target of 70.6 mW. The read
+rule takes the register files from 12.93 to 10.96 mW a partition. The
+standard cells' share splits at the top into 2.00 mW of clock tree and
+gates, 3.72 mW of registers and 8.60 mW of other logic and wires, and in a
+partition into 0.30, 0.34 and 0.75 mW.
 
 ## What is open
 
-- Power at the sustained workload is 126.8 mW; less the macros' fixed
-  figures 77.2 mW, against the power recovery job's target of 70.6 mW (10%
-  under release 1.1's 78.5 mW), which is missed. Of that, 56.3 mW is the
-  macros' own Liberty power, nearly all at the register files' read
-  clocks. The RTL of commit 5101bd7 reads banks 5 to 7 only for a line
-  that has held an entry there (16% fewer bank reads, 24.35 mW a partition
-  against 26.22; about 69.8 mW for the block with release 1.2's top, an
-  estimate). Its partition had passed every sign-off check but the
-  mutants (24 of 30 caught against 85%). With the bench of f214a37 its
-  mutants check passes (26 of 30, 18 of 20): of the five flag mutants that
-  had survived one is caught, and the other four change only which banks
-  a probe reads, which no case that passes on main can assert (runs/bench.rst,
-  The deep-line change with this bench). Bringing it onto release 1.2's
-  top is the next step. Sizing and threshold by
-  slack on the routed levels (`make recover-power`, a trial at the setup
-  floor of +20 ps) would save 0.04% of the partition's power and nothing
-  at the top, so no such stage was added; the standard cells leak 0.01 mW
-  at TT.
-- The top's buffers and inverters are 19,854, against the job's target of
-  15,500. The setup and electrical repair of the crossbar's slot words, the
-  through-bus's first hop and the partitions' streams to the merge (9,694
-  buffers) is the largest cause; the trials on it are in
-  runs/power_recovery.rst.
-- The project's flat timing read hold in func at FF at +0.3 ps on
-  post_data inputs into the ingress's slot registers, where sign-off read
-  +5.6 ps. The flat session had counted the port budgets from the register
-  nearest the mean clock arrival of all registers, the partitions' among
-  them, which the tree clocks earlier, and so launched every input 6.5 ps
-  early. It now takes the mean of the top's own registers, as sign-off and
-  the hand-off constraints do, and reads +5.9 ps on that path. On output
-  ports with a reference register sign-off's view of the top is the kinder
-  one, by about 21 ps at FF: it takes that register's late arrival for
-  setup and its early one for hold, where the flat session takes the
-  opposite edges less the common part of the tree. The hand-off
+- The shift phases reach the flops at least 1.5 ns apart, as the
+  specification's limit asks, but the closest pair in release 1.3 is
+  phase 4 to phase 0 at 1,506.6 ps at SS (1,765.4 ps at FF), against the
+  project's aim and this round's floor of 1.6 ns (1,673.2 ps in release
+  1.2). The new phase feed had taken out the whole repaired chain from the
+  phase generator to the top's clock mux when the mux had no copy, so
+  phase 0 arrived earlier. Commit ea91673 feeds the copies only where they
+  exist. Built from it, which is not a release run, the closest pair is
+  phase 0 to phase 1 at 1,683.9 ps at SS and 1,818.3 ps at FF, sign-off's
+  slack and electrical checks pass (setup +66.6 ps, hold +5.7 ps at the
+  top) and the top has 14,878 buffers and inverters. Its release run is
+  the next step.
+- The read-rule check (tb/hacc_read_rule.sv) runs only at the partition,
+  as an extra bench of the twelve runs. Sign-off's design check refuses a
+  bench that binds into the design, and the register-file model and the
+  bench's hook package, through which the bank reads could be seen from
+  outside, are locked. So the check does not run at the top, in sign-off's
+  netlist simulations or at a release, where the partition's mutants are
+  counted by the design's bench alone: 26 of 30, with the four flag
+  mutants (1, 3, 11, 13) caught only by the extra bench. It was run by
+  hand on the routed top of the earlier release with this RTL's slices (12
+  of 12 runs pass), not on the flagged partition's netlist. It leaves a
+  read of all eight banks that a reset cuts off before its write
+  undecided, takes MBIST's zero writes as emptying a line (the clear after
+  every MBIST run does empty it), and reads the bench's own rst_n and
+  test_mode to know when to judge (runs/read_rule.rst). The extra bench
+  doubles the partition's mutant and coverage time.
+- Margins close to their floors: the top's sign-off hold is +5.5 ps
+  against +5 ps, and the test phases' hold at global route is +2.0 ps
+  before the routed repair. 21 inputs of the strip repeaters behind the
+  partitions' drain and spill pins see 288 to 318 ps of slew against the
+  library's 320 ps; the routed repair, which aims at 90% of the limit,
+  leaves them as built, since they are kept out of it.
+- The flow's repair_design after global routing is skipped for the top,
+  because it also buffers nets over the partitions against switching
+  neighbours, which no limit asks for (24,183 buffers in one trial). Setup
+  is repaired in the hook instead; in the release layout that repair was
+  taken back, since it cost hold.
+- One mutant at the top (the spill arbiter's pointer) and at the partition
+  two control mutants (a hit counted as an insert, and the sweep request
+  lapse) survive; runs/bench.rst gives each reason.
+- On output ports with a reference register sign-off's view of the top is
+  the kinder timer, by about 21 ps at FF: it takes that register's late
+  arrival for setup and its early one for hold, where the flat session
+  takes the opposite edges less the common part of the tree. The hand-off
   constraints follow sign-off, so integration times the kinder figure
-  (record "Hold on post_data at FF in two timers", runs/timer_hold_post_data.rst).
+  (runs/timer_hold_post_data.rst).
 - The hand-off check compares port slacks within 0.003 ps of rounding and
   two steps of the timer's single-precision times at twice the longest
-  period (0.0101 ps at the top, 0.0034 to 0.0066 ps at the partition); the
-  test modes' outputs of phase 3 differ by up to 0.004 ps at FF, which is
-  the timer's float step at 16 ns (runs/phase_clocks.rst).
-- One mutant at the top (the spill arbiter's pointer) and four at the
-  partition (the first slot of a drain beat, the probe's priority between
-  matching slots, two in the sweep request) survive the bench of f214a37.
-  None changes anything that the specification fixes; runs/bench.rst gives
-  each reason.
+  period (0.0101 ps at the top, 0.0034 to 0.0066 ps at the partition)
+  (runs/phase_clocks.rst).
 - The bench bounds the drain of a full table at 4,740 cycles against the
   4,610 it takes, so any change of the drain's timing over about 130
   cycles will trip it. The drain runs at one entry a cycle, half of what
@@ -146,10 +159,11 @@ pins and 1.03 mW leakage.
 - The register files and spill RAMs have typical Liberty views only, so
   paths through them, power and IR drop rest on those views with a 10%
   derate and the specification's 1.5 mW and 0.8 mW a macro: estimates. The
-  bump pad is taken as 16 um wide until a package drawing gives it.
+  power target is met by 2.3 mW on those estimates. The bump pad is taken
+  as 16 um wide until a package drawing gives it.
 - At the top, sign-off's power check charges each partition with the power
   of the partition's own sign-off run, which is of the sustained workload.
-  For the shift workload the partition's shift power (13.64 mW, from the
+  For the shift workload the partition's shift power (13.78 mW, from the
   partition's own shift run) is written into the top's shift configuration,
   and `make shift-signoff` holds that figure to the partition's run within
   1%.
@@ -158,10 +172,6 @@ pins and 1.03 mW leakage.
   about half of sign-off's drop at the partitions; it reports its figures
   beside sign-off's and never stands in for sign-off's check.
 - The equivalence checks compare with scan_en, test_mode and scan_in at 0.
-- The tree builder copies each domain's clock mux near its loads, and the
-  registers behind the top's mux come about 50 ps after those behind its
-  copy, for clk as for phase 0; both timers credit the common part of that
-  clock path, and sign-off times it.
 - Both resets must be asserted at power-up, and rst_n must follow the fall
   of test_mode, since a reset in test mode leaves the tables as they were
   (doc/interface.rst, Resets).
@@ -218,5 +228,5 @@ places the top, runs early sign-off on both placed levels, the scan shift,
 capture, MBIST and TAP simulations of both levels and the four-state reset
 simulation, and runs the project's checks on damaged inputs, which must
 fail. It ends with a line `N passed, N failed`. In a fresh clone of commit
-2392ea4 with an empty HOME it gave 14 passed, 0 failed in about 15
-minutes on this machine, beside a sign-off run.
+f7831a1 with an empty HOME it gave 14 passed, 0 failed in 13.8 minutes on
+this machine, beside a sign-off run.
