@@ -228,5 +228,5 @@ places the top, runs early sign-off on both placed levels, the scan shift,
 capture, MBIST and TAP simulations of both levels and the four-state reset
 simulation, and runs the project's checks on damaged inputs, which must
 fail. It ends with a line `N passed, N failed`. In a fresh clone of commit
-f7831a1 with an empty HOME it gave 14 passed, 0 failed in 13.8 minutes on
-this machine, beside a sign-off run.
+dc6ac41 with an empty HOME it gave 14 passed, 0 failed in 17.9 minutes on
+this machine, with other runs beside it.
