@@ -24,16 +24,18 @@ FINAL_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 # limits
 FINAL_SLVT_PCT := 35
 FINAL_HOLD_PCT := 8
-FINAL_PHASE_GAP_PS := 1500
+# The requirement's 1.5 ns between shift phases at the flops, with the
+# 100 ps that release 1.3.1 holds as its floor
+FINAL_PHASE_GAP_PS := 1600
 FINAL_PHASES := 5
 
 .PHONY: flat-timing cell-mix phase-separation final-floorplan-check final-checks
 .PHONY: flat-timing-negative cell-mix-negative phase-separation-negative \
   final-floorplan-check-negative final-checks-negative
 
-final-checks: flat-timing cell-mix phase-separation final-floorplan-check
+final-checks: flat-timing cell-mix phase-separation final-floorplan-check kept-slew
 final-checks-negative: flat-timing-negative cell-mix-negative phase-separation-negative \
-  final-floorplan-check-negative
+  final-floorplan-check-negative kept-slew-negative
 
 # Each run leaves its log and report, and a stamp only when it passed, so
 # that a failed check runs again on the next call.
@@ -248,3 +250,38 @@ final-floorplan-check-negative: $(FINAL_SLICE_DEF) $(FINAL_FLOORPLAN_SCRIPTS)
 	  echo "floorplan check passed a damaged routed partition"; exit 1; fi
 	grep '^FAIL signal-wires' $(FINAL_NEGATIVE)/floorplan/hacc_slice_wires.log
 	@echo "floorplan check failed the damaged routed partition, as it must"
+
+# Transition at every input on the top's nets built on purpose (dont-touch
+# nets: strip repeaters, launch inverters, channel repeaters, scan_en tree,
+# phase feed) at SS, against the routed repair's own aim of 90% of the
+# library's 320 ps. Every such net and input is listed in the report.
+FINAL_KEPT := $(FINAL_CHECKS)/kept
+FINAL_KEPT_AIM_PS := 288
+FINAL_KEPT_MIN_NETS := 1000
+FINAL_KEPT_DB ?= $(BUILD)/hacc_top/final.odb
+KEPT_INPUTS = $(FINAL_KEPT_DB) $(FINAL_TOP_SPEF_slow) $(HANDOFF)/hacc_slice/hacc_slice_slow.lib \
+  flow/checks/kept_slew.tcl constraints/hacc_top_func.sdc constraints/hacc_top_flow.sdc
+
+# $(1) aim, $(2) report, $(3) log
+final_kept = KEPT_AIM_PS=$(1) KEPT_CORNER=slow KEPT_REPORT=$(2) KEPT_MIN_NETS=$(FINAL_KEPT_MIN_NETS) \
+  KEPT_DB=$(FINAL_KEPT_DB) KEPT_SPEF=$(FINAL_TOP_SPEF_slow) KEPT_SDC=constraints/hacc_top_func.sdc \
+  KEPT_LIBS='$(TOP_CELL_LIBS) $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(HANDOFF)/hacc_slice/hacc_slice_slow.lib' \
+  $(call layout_script,flow/checks/kept_slew.tcl,$(3))
+
+.PHONY: kept-slew kept-slew-negative
+$(FINAL_KEPT)/kept.ok: $(KEPT_INPUTS) $(FINAL_CHECKS_MK)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call final_kept,$(FINAL_KEPT_AIM_PS),$(FINAL_KEPT)/kept_slew_slow.txt,$(FINAL_KEPT)/kept_slew_slow.log)
+	@$(call final_result,$(FINAL_KEPT)/kept_slew_slow.log)
+	@touch $@
+
+kept-slew: $(FINAL_KEPT)/kept.ok
+
+# The same layout against an aim of 150 ps must fail
+kept-slew-negative: $(KEPT_INPUTS)
+	@mkdir -p $(FINAL_NEGATIVE)
+	@if ($(call final_kept,150,$(FINAL_NEGATIVE)/kept_slew.txt,$(FINAL_NEGATIVE)/kept_slew.log)) > /dev/null; then \
+	  echo "kept-slew passed an aim of 150 ps"; exit 1; fi
+	grep '^FAIL kept-slew/slow' $(FINAL_NEGATIVE)/kept_slew.log
+	@echo "kept-slew failed the aim of 150 ps, as it must"

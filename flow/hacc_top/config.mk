@@ -71,17 +71,25 @@ export TOP_SCAN_CHAINS = 8
 export SKIP_REPORT_METRICS = 1
 
 # clock tree, with timing repaired in the hook once port budgets follow it
-# Port registers must stand within 30 ps of the mean arrival. Unbounded,
+# Port registers must stand within 30 ps of the mean arrival, so skew is
+# bounded at 30 ps. Unbounded,
 # the tree builder spent 550 ps of skew on the through-bus and the drain.
 # LVT buffers cut the slow corner's latency from about 540 to 350 ps, and
 # with it the 10% spread of early and late derates that input ports, with
-# no minimum delay, must make up in hold. On the wider die the tree
-# builder copies each domain's clock mux once, near its loads; the test
-# modes' constraints create each phase where the phase generator makes it,
-# so the way to the mux and its copies is the phase's own network.
-# With copies barred, the gated registers of the crossbar and the hash came
-# up to 230 ps after the registers that feed them.
-export CTS_ARGS = -max_skew 30 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+# no minimum delay, must make up in hold.
+# The tree builder may copy the top's clock mux near its loads, and how
+# many copies it makes changes from one placement to the next: none in
+# release 1.3, 11 after the strip repeaters moved in release 1.3.1, where
+# the copies' select input then saw 384 ps of slew, 5,268 hold buffers
+# went in and shift hold still missed by 43 ps at FF. Copies are barred, so
+# every layout has the one mux that release 1.3 had, and phase 0 comes to
+# it on the phase generator's own network. (An earlier tree, before the
+# port budgets and queue copies, had the crossbar's and hash's gated
+# registers up to 230 ps late without copies; the tree of release 1.3.1
+# meets setup by 66.7 ps and hold by 5.5 ps at sign-off.)
+# The bound on skew and the bar on copies are options of the tree builder
+# in use (TOP_CTS_TOOL_ARGS, with the tools' make settings).
+export CTS_ARGS = $(TOP_CTS_TOOL_ARGS) -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/before_cts.tcl

@@ -167,7 +167,7 @@ top-place-groute: $(TOP_BUILD)/place_groute.odb
 $(TOP_BUILD)/stamps/cts.sum: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/before_cts.tcl $(TOP_FLOW)/after_cts.tcl \
   $(TOP_FLOW)/hold_repair.tcl \
   $(TOP_FLOW)/config.mk top-always
-	$(call top_stamp,)
+	$(call top_stamp,$(TOP_FLOW_TOOLS))
 
 # Each stage starts from the copies of the one before, since a new
 # placement clears the flow's folder.

@@ -18,6 +18,16 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set hop [expr {round(90.0 * $dbu)}]
 
+# The partitions' drain and spill pins are driven from inside the
+# partition, more weakly than a repeater. With a first hop of 90 um along
+# the strip and the 13 to 27 um down from the pin to the strip on top, 26
+# inputs at the first repeaters behind them saw 289 to 335 ps at SS
+# (kept-slew, before this change), against the aim of 288 ps. From such a
+# pin the first hop is counted by its whole length, across and along, and
+# ends at 60 um.
+set first_hop_from_partition [expr {round(60.0 * $dbu)}]
+set least_step [expr {round(10.0 * $dbu)}]
+
 proc is_plain_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
@@ -116,6 +126,7 @@ foreach driver [dict keys $drivers] {
 
   # a chain each way along the strip from the driver
   lassign [$driver getAvgXY] found driver_x driver_y
+  set from_partition [expr {[[[$driver getInst] getMaster] getName] eq "hacc_slice"}]
   set chain_nets [list $net]
   foreach side {east west} {
     set sign [expr {$side eq "east" ? 1 : -1}]
@@ -127,10 +138,24 @@ foreach driver [dict keys $drivers] {
     }
     set source_x $driver_x
     set source_net $net
+    set first 1
     foreach sink [lsort -integer -index 1 {*}[expr {$side eq "west" ? "-decreasing" : ""}] $side_sinks] {
       lassign $sink iterm x y
-      while {abs($x - $source_x) > $hop} {
-        set source_x [expr {$source_x + $sign * $hop}]
+      while {1} {
+        if {$from_partition && $first} {
+          set down [expr {abs($y - $driver_y)}]
+          if {abs($x - $source_x) + $down <= $first_hop_from_partition} {
+            break
+          }
+          set step [expr {max($first_hop_from_partition - $down, $least_step)}]
+        } else {
+          if {abs($x - $source_x) <= $hop} {
+            break
+          }
+          set step $hop
+        }
+        set first 0
+        set source_x [expr {$source_x + $sign * $step}]
         set index [llength $::strip_repeaters]
         set repeater [odb::dbInst_create $block $repeater_master "${kind}_repeater_$index"]
         [$repeater findITerm A] connect $source_net
