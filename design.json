@@ -64,6 +64,7 @@
     "top": "hacc_tb",
     "files": [
       "tb/hacc_bench_pkg.sv",
+      "tb/hacc_read_rule.sv",
       "model/hacc_model.sv",
       "tb/hacc_tb_pkg.sv",
       "tb/hacc_tb.sv"

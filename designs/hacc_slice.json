@@ -47,6 +47,7 @@
       "rtl/hacc_test.sv",
       "rtl/hacc_top.sv",
       "tb/hacc_bench_pkg.sv",
+      "tb/hacc_read_rule.sv",
       "model/hacc_model.sv",
       "tb/hacc_tb_pkg.sv",
       "tb/hacc_tb.sv"

@@ -29,53 +29,6 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# The read rule of the table banks, checked at every bank read by a module
-# bound into the register-file models. A bound module reaches inside the
-# design, which the design's own bench may not, so the check runs as a
-# second copy of that bench and does not count at a release.
-[[extra_bench]]
-top = "hacc_tb"
-files = [
-  "rtl/hacc_clock_mux.sv",
-  "rtl/hacc_config.sv",
-  "rtl/hacc_crossbar.sv",
-  "rtl/hacc_drain.sv",
-  "rtl/hacc_feat_pipe.sv",
-  "rtl/hacc_hash.sv",
-  "rtl/hacc_ingress.sv",
-  "rtl/hacc_mbist_seq.sv",
-  "rtl/hacc_phase_gen.sv",
-  "rtl/hacc_ram_sp_256x64.sv",
-  "rtl/hacc_reset_sync.sv",
-  "rtl/hacc_slice_queue.sv",
-  "rtl/hacc_spill.sv",
-  "rtl/hacc_spill_mbist.sv",
-  "rtl/hacc_sync.sv",
-  "rtl/hacc_tap.sv",
-  "rtl/hacc_test.sv",
-  "rtl/hacc_top.sv",
-  "tb/hacc_bench_pkg.sv",
-  "tb/hacc_read_rule.sv",
-  "model/hacc_model.sv",
-  "tb/hacc_tb_pkg.sv",
-  "tb/hacc_tb.sv"
-]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=basic",
-  "+test=hazards",
-  "+test=spill",
-  "+test=queries",
-  "+test=resets",
-  "+test=crossing_resets",
-  "+test=mbist",
-  "+test=tap",
-  "+test=workload",
-  "+test=random +seed=1",
-  "+test=random +seed=2",
-  "+test=test_mode"
-]
-
 # scan, stitched in layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, scan_in = 0 }

@@ -118,4 +118,57 @@ package hacc_bench_pkg;
     return value;
   endfunction
 
+  // Bank notes for the read-rule check. Every register-file model adds its
+  // slice and bank once at start, and while bank_notes_on is set it notes
+  // each read and write here, where the check takes them once a cycle. The
+  // check sets bank_notes_on, so benches without it keep no notes.
+  typedef struct {
+    int    slice;
+    int    bank;
+    string path;
+  } bank_place_t;
+
+  typedef struct {
+    bit  write;
+    int  slice;
+    int  bank;
+    int  line;
+    bit  valid;
+    real at;
+  } bank_note_t;
+
+  bank_place_t bank_places[$];
+  bit          bank_notes_on = 1'b0;
+  bank_note_t  bank_notes[$];
+
+  function automatic void add_bank(int slice, int bank, string path);
+    bank_place_t place;
+    place.slice = slice;
+    place.bank = bank;
+    place.path = path;
+    bank_places.push_back(place);
+  endfunction
+
+  function automatic void note_bank_read(int slice, int bank, int line, real at);
+    bank_note_t note;
+    note.write = 1'b0;
+    note.slice = slice;
+    note.bank = bank;
+    note.line = line;
+    note.valid = 1'b0;
+    note.at = at;
+    bank_notes.push_back(note);
+  endfunction
+
+  function automatic void note_bank_write(int slice, int bank, int line, bit valid);
+    bank_note_t note;
+    note.write = 1'b1;
+    note.slice = slice;
+    note.bank = bank;
+    note.line = line;
+    note.valid = valid;
+    note.at = 0.0;
+    bank_notes.push_back(note);
+  endfunction
+
 endpackage

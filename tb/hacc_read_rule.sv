@@ -41,22 +41,16 @@ package hacc_read_rule_pkg;
   longint unsigned probe_writes = 0;
   bit              was_running = 1'b0;
 
-  function automatic void add_bank(string path, output int slice, output int bank);
-    string plain;
-    plain = hacc_bench_pkg::plain_path(path);
-    slice = hacc_bench_pkg::number_after(plain, "slice");
-    bank = hacc_bench_pkg::number_after(plain, "g_bank[");
-    if (slice < 0 || slice >= SLICES || bank < 0 || bank >= PROBE_WIDTH) begin
-      $error("read rule: no slice and bank number in %s", plain);
-      slice = -1;
+  function automatic void add_bank(hacc_bench_pkg::bank_place_t place);
+    if (place.slice < 0 || place.slice >= SLICES || place.bank < 0 || place.bank >= PROBE_WIDTH) begin
+      $error("read rule: no slice and bank number in %s", place.path);
       return;
     end
-    if (banks_seen[slice][bank]) begin
-      $error("read rule: slice %0d bank %0d found twice, again at %s", slice, bank, plain);
-      slice = -1;
+    if (banks_seen[place.slice][place.bank]) begin
+      $error("read rule: slice %0d bank %0d found twice, again at %s", place.slice, place.bank, place.path);
       return;
     end
-    banks_seen[slice][bank] = 1'b1;
+    banks_seen[place.slice][place.bank] = 1'b1;
     banks_found++;
   endfunction
 
@@ -198,6 +192,28 @@ package hacc_read_rule_pkg;
     write_valid[slice] = '0;
   endfunction
 
+  // Banks added and bank edges noted since the last call. The notes of a
+  // model with no slice and bank number are dropped, since add_bank has
+  // already failed the run for it.
+  int banks_taken = 0;
+
+  function automatic void take_notes();
+    hacc_bench_pkg::bank_note_t note;
+    while (banks_taken < hacc_bench_pkg::bank_places.size()) begin
+      add_bank(hacc_bench_pkg::bank_places[banks_taken]);
+      banks_taken++;
+    end
+    while (hacc_bench_pkg::bank_notes.size() > 0) begin
+      note = hacc_bench_pkg::bank_notes.pop_front();
+      if (note.slice < 0 || note.slice >= SLICES || note.bank < 0 || note.bank >= PROBE_WIDTH)
+        continue;
+      if (note.write)
+        note_write(note.slice, note.bank, note.line, note.valid);
+      else
+        note_read(note.slice, note.bank, note.line, note.at);
+    end
+  endfunction
+
   // Called once a cycle, after every bank edge of the cycle. Reset and test
   // mode leave the flags unknown until the clear that follows them.
   function automatic void close_cycle(bit running);
@@ -231,33 +247,6 @@ package hacc_read_rule_pkg;
 
 endpackage
 
-// bank edges, one instance on every table bank
-module hacc_read_rule_bank (
-  input logic        rclk,
-  input logic        ren_in,
-  input logic [6:0]  raddr_in,
-  input logic        wclk,
-  input logic        wen_in,
-  input logic [6:0]  waddr_in,
-  input logic [63:0] wdata_in
-);
-
-  int slice = -1;
-  int bank = -1;
-
-  initial
-    hacc_read_rule_pkg::add_bank($sformatf("%m"), slice, bank);
-
-  always @(posedge rclk)
-    if (ren_in && slice >= 0)
-      hacc_read_rule_pkg::note_read(slice, bank, int'(raddr_in), $realtime);
-
-  always @(posedge wclk)
-    if (wen_in && slice >= 0)
-      hacc_read_rule_pkg::note_write(slice, bank, int'(waddr_in), wdata_in[63]);
-
-endmodule
-
 // cycle close and end of run, one instance in the bench
 module hacc_read_rule_cycle (
   input logic clk,
@@ -265,27 +254,16 @@ module hacc_read_rule_cycle (
   input logic test_mode
 );
 
+  initial
+    hacc_bench_pkg::bank_notes_on = 1'b1;
+
   // the banks clock on rising edges
-  always @(negedge clk)
+  always @(negedge clk) begin
+    hacc_read_rule_pkg::take_notes();
     hacc_read_rule_pkg::close_cycle(rst_n && !test_mode);
+  end
 
   final
     hacc_read_rule_pkg::report();
 
 endmodule
-
-bind fakeregfile_128x64 hacc_read_rule_bank u_read_rule (
-  .rclk(rclk),
-  .ren_in(ren_in),
-  .raddr_in(raddr_in),
-  .wclk(wclk),
-  .wen_in(wen_in),
-  .waddr_in(waddr_in),
-  .wdata_in(wdata_in)
-);
-
-bind hacc_tb hacc_read_rule_cycle u_read_rule (
-  .clk(clk),
-  .rst_n(rst_n),
-  .test_mode(test_mode)
-);

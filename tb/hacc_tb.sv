@@ -50,6 +50,13 @@ module hacc_tb;
     .trst_n(trst_n)
   );
 
+  // read rule of the table banks
+  hacc_read_rule_cycle u_read_rule (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode)
+  );
+
   // clocks
   real period_ns = 1.25;
 

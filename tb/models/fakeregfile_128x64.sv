@@ -72,10 +72,20 @@ module fakeregfile_128x64 (
   initial begin
     slice_number = hacc_bench_pkg::number_after(hacc_bench_pkg::plain_path($sformatf("%m")), "slice");
     slot_number = hacc_bench_pkg::number_after(hacc_bench_pkg::plain_path($sformatf("%m")), "g_bank[");
+    hacc_bench_pkg::add_bank(slice_number, slot_number, hacc_bench_pkg::plain_path($sformatf("%m")));
   end
 
   always_ff @(posedge wclk)
     if (wen_in && hacc_bench_pkg::place_on && wdata_in[63])
       hacc_bench_pkg::note_placement(wdata_in[31:0], slice_number, slot_number, int'(waddr_in));
+
+  // bank notes for the read-rule check
+  always @(posedge rclk)
+    if (ren_in && hacc_bench_pkg::bank_notes_on)
+      hacc_bench_pkg::note_bank_read(slice_number, slot_number, int'(raddr_in), $realtime);
+
+  always @(posedge wclk)
+    if (wen_in && hacc_bench_pkg::bank_notes_on)
+      hacc_bench_pkg::note_bank_write(slice_number, slot_number, int'(waddr_in), wdata_in[63]);
 
 endmodule
