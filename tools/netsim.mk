@@ -374,7 +374,7 @@ $(SHIFT_VCD): $(NETSIM)/cells.f $(SHIFT_IR)/hacc_slice_final.v $(SHIFT_IR)/hacc_
 # plusargs and a probe that must find test_mode and scan_en high, and rst_n
 # released, throughout each configuration's window.
 SHIFT_CONFIGS := signoff/hacc_slice_shift.toml signoff/hacc_top_shift.toml
-SHIFT_WINDOW_FILES = -I rtl $(NETSIM_MODELS) $(NETSIM_RTL) model/hacc_model.sv tb/hacc_tb_pkg.sv tb/hacc_tb.sv \
+SHIFT_WINDOW_FILES = -I rtl $(NETSIM_MODELS) $(NETSIM_RTL) tb/hacc_read_rule.sv model/hacc_model.sv tb/hacc_tb_pkg.sv tb/hacc_tb.sv \
   tests/cases/ir/shift_window_probe.sv
 
 # settings of one configuration into shell variables: $(1) configuration
