@@ -415,6 +415,54 @@ insert, which only sets a flag that is already set) and 102 (the sweep
 request lapse, as on release 1.2). test=workload still runs at 3.269
 postings a cycle in 8,583 cycles.
 
+Release 1.3.1 bench
+-------------------
+
+The read-rule check (runs/read_rule.rst) is now part of the design's bench
+at both levels. The register-file model notes its reads and writes in the
+bench's hook package, and the check's cycle module is instantiated in
+``hacc_tb``, with no ``bind``. No stimulus or other check changed, each run
+keeps its cycle count, and test=workload still runs at 3.269 postings a
+cycle in 8,583 cycles. The figures are from sign-off's checks on commit
+34b7e30, run with ``--only mutants,coverage -j 2`` at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Lines and branches
+     - Release 1.3 (design's bench)
+   * - top
+     - 29 of 30 (1 equivalent, 1 set aside)
+     - 20 of 20
+     - 100% of 871, 100% of 344
+     - 29 of 30, 20 of 20
+   * - partition
+     - 30 of 30 (1 equivalent)
+     - 18 of 20
+     - 100% of 284, 100% of 81
+     - 26 of 30, 18 of 20
+
+The partition's draw is that of release 1.3, and the four flag mutants
+that its design's bench could not see (1, 3, 11 and 13) are now caught by
+it. Its two survivors are those of release 1.3, both in control logic: 95
+(``u_probe.any_match`` stuck at 0 in ``!any_match``, in the logic of
+``write_insert_q``) and 102 (``!sweep_begin`` inverted in
+``sweep_request_q && !sweep_begin``). The top's one survivor is again the
+spill arbiter's pointer, 27 (``u_spill.last_grant_q[3]`` stuck at 1). Its
+mutant 15, a clock gate's test enable stuck at 0, was set aside by
+sign-off's rule for scan-mode-only changes. Three of the top's mutants
+(5, 13 and 18) ended on a read-rule error, with no change in the count.
+
+The twelve runs took 7.96 s together in sign-off's bench check at the
+partition and 7.47 s at the top, against 7.58 s without the check, on a
+machine loaded with other runs. Sign-off's gatesim passed 24 of 24 at each
+level with the check on working netlists of the release 1.3 RTL, every run
+finding all 32 banks. The mutant check took 874 s at the partition and
+1,097 s at the top, and coverage 707 s and 384 s.
+
 Netlist simulations
 -------------------
 

@@ -553,3 +553,15 @@ probe.
      - 
      - 0
      - 14,878 buffers and inverters
+   * - :doc:`read_rule` and :doc:`bench`, read-rule check in the design's
+       bench (partition mutants 30 of 30 and 18 of 20, top 29 of 30 and
+       20 of 20, gatesim 24 of 24 at both levels)
+     - 34b7e30
+     - both
+     - function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -6,19 +6,28 @@ line's deep-line flag is set (Probe pipeline, Read rule). The bench of
 f214a37 could not see which banks a probe reads, so four mutants of the
 flags survived it. We added a check that watches every register-file bank
 of the four slices and judges each probe's read against the line's history
-since its last sweep or clear. It only observes, and it runs in each of
-the twelve runs of an extra bench of the partition (Where it runs).
+since its last sweep or clear. It only observes. With release 1.3.1's
+bench it is part of the design's bench at both levels, so it runs in each
+of the twelve runs of sign-off's bench, coverage, mutant and gatesim checks
+and counts at a release (Where it runs).
 
 How the check works
 -------------------
 
-A module is bound into every ``fakeregfile_128x64`` and reports each read
-(a rising ``rclk`` with ``ren_in`` high) and each write to a package, with
-the slice and bank taken from the instance path as the placement watch
-does. A second bound module in the bench closes each cycle on the falling
-edge of ``clk``, once every bank of every slice has had its edge.
+The register-file model (``tb/models/fakeregfile_128x64.sv``) finds its
+slice and bank in its instance path, as the placement watch does, and adds
+them to the bench's hook package (``tb/hacc_bench_pkg.sv``) once at start.
+While the check has switched the notes on, the model also notes each read
+(a rising ``rclk`` with ``ren_in`` high) with its line and time, and each
+write with its line and bit 63 of the word, in a queue of the package. The
+check's cycle module, ``u_read_rule`` in ``hacc_tb``, switches the notes on
+at start. On each falling edge of ``clk``, once every bank of every slice
+has had its edge, it takes the banks added and the notes queued since the
+last edge and closes the cycle. Benches that do not instantiate the check
+(the netlist simulations of scan, capture, reset, MBIST and the TAP)
+leave the notes off, so their models keep none.
 
-From the writes the package keeps each line as shallow, deep or unknown.
+From the writes the check keeps each line as shallow, deep or unknown.
 A write of all eight banks with empty words (sweep or clear) makes a line
 shallow, a valid write into bank 5, 6 or 7 by a probe makes it deep, and
 reset or test mode makes every line unknown until the clear has written it.
@@ -62,35 +71,57 @@ test=resets leaves reads undecided (713, held when ``rst_n`` fell).
 Where it runs
 -------------
 
-Sign-off's design check does not let the design's own bench reach inside
-the design, and a ``bind`` counts as such (bench/inside). With the file in
-the bench's file list the design check failed::
+``tb/hacc_read_rule.sv`` stands in the bench's file list of both levels
+(``design.json`` and ``designs/hacc_slice.json``), and ``hacc_tb``
+instantiates its cycle module. The shift-window probe of the power
+configurations, the one other simulation that compiles ``hacc_tb``, has it
+in its file list too. The netlist simulations of scan, capture, reset,
+MBIST and the TAP have their own benches and do not run the check.
+
+The first version of the check was bound into every
+``fakeregfile_128x64`` and into ``hacc_tb``. Sign-off's design check does
+not let the design's own bench reach inside the design, and a ``bind``
+counts as such (bench/inside)::
 
   fail bench/inside: 2 places where the bench reaches inside the design: tb/hacc_read_rule.sv:264 bind fakeregfile_128x64, tb/hacc_read_rule.sv:274 bind hacc_tb
 
-The design's bench is therefore left as it was, and the partition's
-sign-off configuration runs the check as an extra bench, the twelve runs
-of the design's bench with ``tb/hacc_read_rule.sv`` added. An extra bench
-counts for coverage and mutants, but not at a release, and sign-off's
-gatesim does not run it. The top's configuration has no extra bench.
+That version therefore ran at the partition alone, as an extra bench of
+the same twelve runs, which counts for coverage and mutants but not at a
+release and which gatesim does not run. The register-file model is the
+macro's simulation model, not part of the design, so notes taken by the
+model pass the design check. The extra bench is gone from
+``signoff/hacc_slice.toml``.
+
+In sign-off's gatesim the same model stands for every bank of the
+netlists, and its path parsing has to cope with their instance names.
+Gatesim flattens the partition's netlists, so a bank is named
+``\u_u_table.g_bank[3].u_bank.u_macro`` inside ``hacc_tb.dut.u_slice0``.
+The hook package drops the backslash that starts an escaped name and the
+space that ends it, and reads the ``/`` of names written from a layout
+database as a dot. The slice and bank are then found as ``slice<k>`` and
+``g_bank[<k>]``, which every form keeps. At the top the partitions are hard macros, which gatesim simulates
+from their RTL.
 
 Mutants
 -------
 
-Sign-off's mutant check of the partition
-(``signoff run signoff/hacc_slice.toml --only lock,design,bench,coverage,mutants -j 4``)
-drew the same mutants as the run of 5101bd7. Lock, design, bench, coverage
-and mutants passed. All benches together caught 30 of 30 mutants over all
-modules (one more proved equivalent) and 18 of 20 in control logic. The
-design's own bench alone catches 26 of 30 and 18 of 20 as before, and that
-is what counts at a release.
+Sign-off's mutant and coverage checks were run at both levels on commit
+34b7e30 (``signoff run signoff/hacc_slice.toml --only mutants,coverage -j 2``
+and the same with ``signoff/hacc_top.toml``). The partition drew the same
+mutants as release 1.3. Its design's bench now catches 30 of 30 over all
+modules (one more proved equivalent) and 18 of 20 in control logic,
+against 26 of 30 and 18 of 20 by the design's bench of release 1.3, so
+the four flag mutants are now caught in the bench that counts at a
+release. The top catches 29 of 30 (one proved equivalent, one set aside)
+and 20 of 20, as in release 1.3, with the same survivor. Lines and
+branches stay at 100% at both levels.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Before
+     - Release 1.3
      - Now
      - Run and reason
    * - 1
@@ -103,7 +134,7 @@ is what counts at a release.
      - hacc_table.sv:54, ``read_banks[5]`` stuck at 1
      - survived
      - caught
-     - test=test_mode. Every probe reads banks 5 to 7
+     - test=hazards. Every probe reads banks 5 to 7
    * - 11
      - hacc_deep_lines.sv:34, line compare stuck at 1
      - survived
@@ -130,35 +161,53 @@ is what counts at a release.
        the slice, and otherwise holds the request for one cycle of the
        sweep, which changes nothing
 
-Mutants 90 and 99 (MBIST) hang test=crossing_resets and count as caught,
-and mutant 21 (drain) was proved equivalent, all as before. No other
-mutant survived.
+In the partition's run 13 mutants ended on a read-rule error, among them
+the four above, and in the top's run three (5, 13 and 18). Mutant 21 of
+the partition (drain) was proved equivalent as before. Mutant 30
+(``drain_taken`` stuck at 0) is listed as hung in test=hazards, which still
+counts as caught. Run again by hand, the bench's watchdog fails it after
+100,000 cycles with one response missing, at about 9.2 s of CPU time,
+close to the 10 s that the mutant check allows a run.
 
-The extra bench roughly doubles what the mutant and coverage checks
-simulate: the mutant check took 1,484 s against 850 s for 5101bd7 with
-f214a37's bench, and coverage 1,369 s against 735 s, both with ``-j 4`` on
-a loaded machine. The check itself adds little to a run. Run back to back on
-a quiet machine, the twelve runs took 4.26 to 5.21 s together with it
-(median 4.40 s over five passes) and 4.03 to 4.29 s without it (median
-4.26 s).
+The mutant check took 874 s and coverage 707 s at the partition, and
+1,097 s and 384 s at the top, each with ``-j 2`` on a machine shared with
+other runs. The partition's extra bench had taken 1,484 s and 1,369 s
+with ``-j 4``, as it doubled what both checks simulate.
+
+Run time
+--------
+
+The check adds little to a run. In sign-off's bench check the twelve runs
+took 7.96 s together at the partition and 7.47 s at the top with the
+check, and 7.58 s at the partition without it (commit b8acf10), all three
+on a machine loaded with other runs. Run back to back, alternating the
+two builds of the partition's bench, five passes took 7.78 to 8.84 s with
+the check (median 8.27 s) and 7.02 to 7.73 s without it (median 7.60 s).
+Sign-off allows 40 s.
 
 Failing inputs
 --------------
 
-Two scratch copies of the RTL outside the repository had the file in the
-bench's list and were run with ``--only design,bench``. In the first every
-probe reads all eight banks (``read_banks[bank] = 1'b1`` in the probe arm
-of ``hacc_table``), and all twelve runs failed, for example::
+Two scratch copies of commit 7c163b2 outside the repository were run with
+``signoff run signoff/hacc_slice.toml --only design,bench``. In the first
+every probe reads all eight banks (``read_banks[bank] = 1'b1`` in the
+probe arm of ``hacc_table``). Design passed, and all twelve runs failed on
+the check, for example::
 
-  %Error: hacc_read_rule.sv:104: Assertion failed in hacc_read_rule_pkg.judge_probe: read rule: slice 0 line 44 bank 5 at 558.125 ns: probe reads banks 5 6 7, but the line has held nothing in slots 5 to 7 since its last sweep or clear
-  %Error: hacc_read_rule.sv:104: Assertion failed in hacc_read_rule_pkg.judge_probe: read rule: slice 0 line 123 bank 5 at 208.125 ns: probe reads banks 5 6 7, but the line has held nothing in slots 5 to 7 since its last sweep or clear
+  fail run/test=basic: %Error: hacc_read_rule.sv:98: Assertion failed in hacc_read_rule_pkg.judge_probe: read rule: slice 0 line 44 bank 5 at 558.125 ns: probe reads banks 5 6 7, but the line has held nothing in slots 5 to 7 since its last sweep or clear
+  fail run/test=workload: %Error: hacc_read_rule.sv:98: Assertion failed in hacc_read_rule_pkg.judge_probe: read rule: slice 0 line 123 bank 5 at 208.125 ns: probe reads banks 5 6 7, but the line has held nothing in slots 5 to 7 since its last sweep or clear
 
 In the second no probe sets a flag (``deep_write = 1'b0`` in the probe
-arm). The six runs that fill slot 5 of a line failed (hazards, spill,
-queries, workload and both random runs), for example::
+arm). The six runs that fill slot 5 of a line failed on the check
+(hazards, spill, queries, workload and both random runs), for example::
 
-  %Error: hacc_read_rule.sv:107: Assertion failed in hacc_read_rule_pkg.judge_probe: read rule: slice 1 line 20 bank 5 at 379.375 ns: probe leaves banks 5 6 7 unread, which the line needs
-  %Error: hacc_read_rule.sv:107: Assertion failed in hacc_read_rule_pkg.judge_probe: read rule: slice 3 line 74 bank 5 at 464.375 ns: probe leaves banks 5 6 7 unread, which the line needs
+  fail run/test=hazards: %Error: hacc_read_rule.sv:101: Assertion failed in hacc_read_rule_pkg.judge_probe: read rule: slice 1 line 20 bank 5 at 379.375 ns: probe leaves banks 5 6 7 unread, which the line needs
+  fail run/test=workload: %Error: hacc_read_rule.sv:101: Assertion failed in hacc_read_rule_pkg.judge_probe: read rule: slice 3 line 74 bank 5 at 464.375 ns: probe leaves banks 5 6 7 unread, which the line needs
+
+The other six runs (basic, resets, crossing_resets, mbist, tap and
+test_mode) never fill slot 5, 6 or 7 of a line, so a flag that is never
+set reads the same as a flag that is not needed. The extra bench had
+failed the same runs with the same messages on the same two inputs.
 
 Runs
 ----
@@ -169,44 +218,69 @@ Runs
    * - Run
      - Output folder
      - Result
-   * - partition, lock, design and bench, file in the bench's list
-     - /var/cache/hacc_work/rr_so_slice_bench
-     - bench 15 of 15, design fails on bench/inside
-   * - partition, lock, design, bench, coverage and mutants, extra bench
-     - /var/cache/hacc_work/rr_so_slice
-     - all five pass, 30 of 30 and 18 of 20
-   * - top, lock, design and bench
-     - /var/cache/hacc_work/rr_so_top
-     - lock, design and bench pass, 17 of 17 items, bench_cycles 8583 and
-       bench_sustained_rate 3.269 as before
+   * - partition, bench, commit b8acf10 (before the change)
+     - /var/cache/hacc_work/wt_bench_build/so_base
+     - bench 15 of 15, 7.58 s for the twelve runs
+   * - partition, design and bench
+     - /var/cache/hacc_work/wt_bench_build/so_db1
+     - design 14 of 14, bench 15 of 15, bench_cycles 8583 and
+       bench_sustained_rate 3.269, 32 banks in every run
+   * - top, design and bench
+     - /var/cache/hacc_work/wt_bench_build/so_top_db
+     - design 14 of 14, bench 17 of 17, bench_cycles 8583 and
+       bench_sustained_rate 3.269
+   * - partition, mutants and coverage
+     - /var/cache/hacc_work/wt_bench_build/so_slice_mut
+     - 30 of 30 and 18 of 20, 100% of 284 lines and 81 branches
+   * - top, mutants and coverage
+     - /var/cache/hacc_work/wt_bench_build/so_top_mut
+     - 29 of 30 and 20 of 20, 100% of 871 lines and 344 branches
+   * - partition, gatesim
+     - /var/cache/hacc_work/wt_bench_build/so_slice_gates
+     - 24 of 24, 32 banks in all 96 runs
+   * - top, gatesim
+     - /var/cache/hacc_work/wt_bench_build/so_top_gates
+     - 24 of 24, 32 banks in all 96 runs
    * - every probe reads all banks
-     - /var/cache/hacc_work/rr_bad1_so
+     - /var/cache/hacc_work/wt_bench_build/so_bad_all
      - 0 of 12 runs pass
    * - flags never set
-     - /var/cache/hacc_work/rr_bad2_so
+     - /var/cache/hacc_work/wt_bench_build/so_bad_noflag
      - 6 of 12 runs fail
 
-The twelve runs were also repeated in a scratch build of the same sources
-from all-ones and from random starts (``+verilator+rand+reset+1`` and
-``+2``), with the same counts and no error.
+Each run's log, less the check's closing line and the line number of
+``$finish``, is the same as before the change, and each run keeps its
+cycle count. The shift-window probe (``make shift-window``) passed on both
+power configurations with the check compiled in, and its negative case
+still fails.
+
+Gate level
+----------
+
+Sign-off's gatesim was run at both levels with the check on netlists of the
+release 1.3 RTL copied from the main build (working layouts, not a
+release): the partition's synthesized and final netlists, and the top's
+synthesized netlist and final DEF. Every run passed from all ones and from
+three random starts, and every one found all 32 banks. At the partition the
+banks are flattened netlist instances inside each slice, named as in Where
+it runs, and at the top the partitions are simulated from their RTL. Most
+runs judged exactly the counts of the RTL runs. The rest differ by a few
+reads where the traffic differs: the workload's second and third random
+starts at both levels (6,642 and 6,639 reads of deep lines against 6,671),
+the top netlists' random runs (5,916 probe reads for seed 2 against 5,900),
+and one random start of test_mode on the partition's final netlist, which
+left one whole-line read undecided. The check names no cell. A netlist with
+other instance names only has to keep ``slice<k>`` and ``g_bank[<k>]`` in
+each bank's path, and where it does not the check fails with "no slice and
+bank number".
 
 What was not checked
 --------------------
-
-Sign-off's gatesim was not run with the check, since it runs only the
-design's bench. By hand, the extra bench was built the way gatesim builds
-its benches on two netlists, to see that it elaborates and finds its
-banks. On release 1.2's partition netlist (the flattened ``synth.v``, whose
-banks are named ``\u_u_table.g_bank[k].u_bank.u_macro``) it found all 32
-banks, judged the same 237 probe reads in test=basic as on the RTL and
-reported each one, because that netlist predates the flags and reads all
-eight banks on every probe. On the routed top of the release sign-off of
-3200c09, with this branch's RTL slices inside it, it passed all twelve
-runs from all ones, with the same counts as on the RTL, and from a random
-start. It was not run on a netlist of the partition with the flags.
 
 The check cannot tell a whole-line read of a probe from the sweep's when a
 reset falls between the read and the probe's write, and it does not judge
 the flags in test mode, where the banks are idle. MBIST's writes of zeros
 make a line shallow in the check, while the flag keeps its value. The clear
-that follows every MBIST run resets both before any probe.
+that follows every MBIST run resets both before any probe. It reads the
+bench's own ``rst_n`` and ``test_mode`` to know when to judge. The netlist
+simulations of scan, capture, reset, MBIST and the TAP do not run it.
