@@ -245,7 +245,8 @@ A response beat has slot 0 as below and its payload in slots 1 to 3.
      - 0
      - 0
    * - END_QUERY
-     - bits 127:96 candidate slots sent in this query
+     - bits 127:96 candidate slots sent in this query, 94:64 highest table
+       score, bit 95 0
      - bits 191:160 postings accepted, 159:128 postings spilled
      - bits 255:224 postings dropped
    * - other opcode
@@ -255,6 +256,19 @@ A response beat has slot 0 as below and its payload in slots 1 to 3.
 
 The counts in the end-of-query beat cover the query that it ends, and the
 counters then clear.
+
+The highest table score is the largest score among the query's table
+entries, whether or not they reached MIN_SCORE, and 0 when the table held no
+entry. A host can set the next query's MIN_SCORE from it without reading
+every candidate. Spilled postings do not count, because their slots carry
+increments and not totals. The score clears with the counters when the
+end-of-query beat is accepted, and at reset. Every other response has 0 in
+bits 95:64, and releases before 1.4 send 0 there in the end-of-query beat
+as well.
+
+For example, a query whose table ends with entries of scores 40, 900 and
+7 at a MIN_SCORE of 1,000 sends no table candidate, and its end-of-query
+beat carries 900.
 
 Registers
 ---------

@@ -292,6 +292,55 @@ once the spill buffer has been read out, and the end-of-query beat follows the
 last candidate. ``idle`` is low while a slice sweeps, clears its table or runs
 MBIST.
 
+Highest table score. The end-of-query beat carries the highest score among
+the query's table entries in slot 1, bits 94:64 (bit 95 is 0), so that the
+host can set the next query's MIN_SCORE without reading every candidate.
+Entries below MIN_SCORE count, spilled postings do not, and a table without
+entries gives 0. The field clears with the counters when the end-of-query
+beat is accepted, and at reset. Other responses carry 0 there, and so does
+the end-of-query beat of releases before 1.4.
+
+The drain keeps the maximum beside the filter. A table beat brings two
+entries, so the larger of its valid scores is registered on the take,
+together with a valid bit, and the 31-bit maximum loads from that register
+at the next edge. Each edge then has one compare. Comparing each entry with the maximum alone would be wrong.
+With a maximum of 100 and a beat of 200 and 300, both compares say greater
+and a fixed-priority select loads 200. The register and its valid bit clear
+with the maximum. The value is written into the response as the candidate
+register loads the end-of-query beat, so no other unit changes.
+
+The candidate register takes a response only while the valid bit is clear,
+so the end-of-query beat cannot miss the last table beat's score. This never
+delays it. The shortest path from the last table take (edge 0) to the
+end-of-query beat has an empty spill buffer and a last beat below MIN_SCORE,
+with nothing left to pack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Drain
+     - Highest score
+   * - 0
+     - last table take, the readout starts
+     - larger score and valid bit registered
+   * - 1
+     - the empty spill buffer's one readout beat, valid and last at once, is
+       taken, and the flush starts
+     - maximum loaded and final, valid bit clear
+   * - 2
+     - the flush finds nothing packed and ends, the response buffer takes
+       the end-of-query beat
+     -
+   * - 3
+     - the candidate register loads the end-of-query beat
+     - maximum written into slot 1
+
+Packed candidates, spill entries or a candidate register still waiting on
+``cand_ready`` only add edges, so the end-of-query beat is loaded at least
+three edges after the last table take, and the maximum is final two edges
+before that.
+
 Throughput
 ----------
 
