@@ -309,11 +309,12 @@ and a fixed-priority select loads 200. The register and its valid bit clear
 with the maximum. The value is written into the response as the candidate
 register loads the end-of-query beat, so no other unit changes.
 
-The candidate register takes a response only while the valid bit is clear,
-so the end-of-query beat cannot miss the last table beat's score. This never
-delays it. The shortest path from the last table take (edge 0) to the
-end-of-query beat has an empty spill buffer and a last beat below MIN_SCORE,
-with nothing left to pack.
+The end-of-query beat cannot come before the register is empty, because
+the drain's states put at least three edges between the last table take and
+the beat, and the maximum is final after one. The shortest path from the
+last table take (edge 0) to the end-of-query beat has an empty spill buffer
+and a last beat below MIN_SCORE, with nothing left to pack. The bench
+asserts the three edges at every end-of-query beat.
 
 .. list-table::
    :header-rows: 1
