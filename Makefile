@@ -13,6 +13,7 @@ include tools/flow.mk
 include tools/equivalence.mk
 include tools/netsim.mk
 -include flow/hacc_top/rules.mk
+-include flow/eco/eco.mk
 
 help:
 	@echo "make slice-synth    synthesize hacc_slice into $(SLICE)/synth.v"
