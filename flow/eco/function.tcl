@@ -78,7 +78,7 @@ proc driver_of {net} {
 set touched [dict create]
 proc touch {net} {
   if {$net ne "NULL" && $net ne ""} {
-    dict set ::touched [$net getName] $net
+    dict set ::touched [$net getName] 1
   }
 }
 
@@ -394,31 +394,6 @@ for {set round 0} {$round < 30} {incr round} {
     }
   }
 }
-foreach inst $new_cells {
-  $inst setLocation {*}[dict get $position [$inst getName]]
-}
-note "fill cells removed around the new cells: [clear_fill $new_cells]"
-
-# legalizing with every other cell locked
-proc legalize {cells} {
-  set moving [dict create]
-  foreach inst $cells {
-    dict set moving [$inst getName] 1
-  }
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-legalize $new_cells
-
 # Clock: each new flop hangs on the nearest leaf net of its clock's tree,
 # with no new gate, so it is clocked with its neighbours of that phase.
 proc tree_leaves {source} {
@@ -513,6 +488,7 @@ foreach clock [all_clocks] {
   }
 }
 set leaves_of [dict create]
+set chosen_leaf [dict create]
 set leaf_arrival [dict create]
 set clock_added [dict create]
 set fed_by_new [dict create]
@@ -556,7 +532,7 @@ foreach inst $ordered {
     }
   }
   set target [expr {[llength $launches] ? [tcl::mathop::+ {*}$launches] / [llength $launches] : ""}]
-  lassign [$inst getLocation] x y
+  lassign [dict get $position [$inst getName]] x y
   set best ""
   set best_cost ""
   foreach net [dict get $leaves_of $source] {
@@ -581,15 +557,82 @@ foreach inst $ordered {
   if {$best eq ""} {
     utl::error FLW 81 "no clock leaf with room within $::env(ECO_CLOCK_REACH) um of [$inst getName]"
   }
-  join_net [$inst findITerm CLK] $best
+  dict set chosen_leaf [$inst getName] $best
   dict incr clock_added [$best getName]
-  touch $best
   note [format "clock: %s on %s, %.1f um from its buffer, arrival %.1f ps against a launch mean of %s ps" \
     [$inst getName] [$best getName] $best_distance [dict get $leaf_arrival [$best getName]] \
     [expr {$target eq "" ? "-" : [format %.1f $target]}]]
 }
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+
+# The flops then move toward their leaf's buffer as well, three times the
+# pull of a data pin, so that the clock wire stays short: flops 60 to 75 um
+# from their leaf saw 78 ps of clock slew at TT against sign-off's 60 ps.
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_registers {
+    lassign [[driver_of [dict get $chosen_leaf [$inst getName]]] getAvgXY] found lx ly
+    set xs [lrepeat 3 $lx]
+    set ys [lrepeat 3 $ly]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst} {
+          continue
+        }
+        if {[dict exists $position [$cell getName]]} {
+          lassign [dict get $position [$cell getName]] x y
+        } else {
+          lassign [$cell getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set x [expr {min(max($x, [$fence_box xMin]), [$fence_box xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$fence_box yMin]), [$fence_box yMax] - [[$inst getMaster] getHeight])}]
+    dict set position [$inst getName] [list $x $y]
+  }
+}
+
+foreach inst $new_cells {
+  $inst setLocation {*}[dict get $position [$inst getName]]
+}
+note "fill cells removed around the new cells: [clear_fill $new_cells]"
+
+# legalizing with every other cell locked
+proc legalize {cells} {
+  set moving [dict create]
+  foreach inst $cells {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize $new_cells
+
+# clock pins to the chosen leaves
+foreach inst $new_registers {
+  set best [dict get $chosen_leaf [$inst getName]]
+  join_net [$inst findITerm CLK] $best
+  touch $best
+}
 
 set retimed_flops [dict create]
 dict for {name count} $clock_added {
@@ -801,8 +844,9 @@ proc route_changed {cells round} {
     }
   }
   set rerouted 0
-  dict for {name net} $::touched {
-    if {[$net isSpecial]} {
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
@@ -837,7 +881,7 @@ foreach inst $new_cells {
 }
 hold_old
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 lassign [release_old] repaired resized
 note "repair before routing: [llength $repaired] buffers added, [llength $resized] cells resized"
@@ -846,9 +890,13 @@ legalize [new_cells]
 route_changed [concat [new_cells] $resized] first
 extract_and_read eco_first
 
-# On the extracted wires, setup and hold of the new cells once more
+# On the extracted wires, slew, setup and hold of the new cells once more.
+# An old net that took new loads can pass its limit at its old loads too:
+# three inputs came to 359 to 362 ps at SS with the repair before routing
+# alone.
 global_route -start_incremental
 hold_old
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 set ::env(TOP_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_hold_with_delay_cells
@@ -884,6 +932,12 @@ foreach kind {max min} {
   }
   note "[expr {$kind eq "max" ? "setup" : "hold"}] at the [llength $ends] changed endpoints and new scan inputs: worst [format %.1f $worst] ps at $worst_pin"
 }
+set worst_clock_slew 0.0
+foreach inst $new_registers {
+  set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+  set worst_clock_slew [expr {max($worst_clock_slew, $slew)}]
+}
+note [format "clock slew at the new flops, worst of the loaded corners: %.1f ps" $worst_clock_slew]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 check_antennas
