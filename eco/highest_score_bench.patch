@@ -1,24 +1,33 @@
 diff --git a/tb/hacc_bench_pkg.sv b/tb/hacc_bench_pkg.sv
-index 3109ab1..a176e82 100644
+index 3109ab1..837fded 100644
 --- a/tb/hacc_bench_pkg.sv
 +++ b/tb/hacc_bench_pkg.sv
-@@ -101,6 +101,14 @@ package hacc_bench_pkg;
-     placement[id] = seen;
+@@ -160,8 +160,23 @@ package hacc_bench_pkg;
+     bank_notes.push_back(note);
    endfunction
  
-+  // Sweep ends: the register-file model notes the edge that writes line 127
-+  // of each slice, the last line of a sweep or a clear. A slice loads its
-+  // final beat on the edge before, so the drain merge takes that beat on
-+  // this edge at the earliest.
++  // Sweep ends: the cycle of the edge that writes line 127 of each slice,
++  // the last line of a sweep or a clear. A slice loads its final beat on the
++  // edge before, so the drain merge takes that beat on this edge at the
++  // earliest. We take it from the bank-write notes, which the read-rule
++  // check turns on in every run, and not from a hook of its own in the
++  // register-file model, because gate-level simulation takes the model from
++  // the macro settings of the sign-off configuration, and that copy can be
++  // older than the bench.
 +  localparam int SWEEP_SLICES = 4;
++  localparam int SWEEP_LAST_LINE = 127;
 +
 +  longint unsigned last_line_write[SWEEP_SLICES] = '{default: 0};
 +
-   // The number right after MARK in a plain path, or -1. Slices and banks are
-   // found as "slice<k>" and "g_bank[<k>]", which RTL names, flattened
-   // netlists (u_u_slice0, u_u_table.g_bank[3]) and hierarchical ones all
+   function automatic void note_bank_write(int slice, int bank, int line, bit valid);
+     bank_note_t note;
++    if (line == SWEEP_LAST_LINE && slice >= 0 && slice < SWEEP_SLICES)
++      last_line_write[slice] = cycle;
+     note.write = 1'b1;
+     note.slice = slice;
+     note.bank = bank;
 diff --git a/tb/hacc_tb.sv b/tb/hacc_tb.sv
-index b8e509b..e4fb329 100644
+index b8e509b..4e52b89 100644
 --- a/tb/hacc_tb.sv
 +++ b/tb/hacc_tb.sv
 @@ -104,6 +104,7 @@ module hacc_tb;
@@ -99,7 +108,7 @@ index b8e509b..e4fb329 100644
      if (checking) begin
        if (!rst_n && (post_ready || cand_valid))
          fail($sformatf("post_ready %b and cand_valid %b while rst_n is low", post_ready, cand_valid));
-@@ -1911,11 +1954,191 @@ module hacc_tb;
+@@ -1911,10 +1954,196 @@ module hacc_tb;
      end
    endtask
  
@@ -283,37 +292,29 @@ index b8e509b..e4fb329 100644
      logic [3:0] captured;
      logic [63:0] data;
      logic [3:0] codes[$] = '{4'b0010, 4'b1000, 4'b1001, 4'b1111, 4'b0000, 4'b0101, 4'b1110, 4'b0011};
- 
++    string random_state;
++
++    // The register-file model takes the data of a read that meets a write
++    // from the simulator's random generator, which shuffle() also draws from.
++    // We put the generator back after the cases, so that their traffic leaves
++    // the order of the last query as it was.
++    random_state = process::self().get_randstate();
 +    fork
 +      highest_score_cases();
 +    join_none
-+
+ 
      // after trst_n, IDCODE is selected
      pulse_trst();
-     tap_check_idcode("after trst_n");
-@@ -1964,6 +2187,11 @@ module hacc_tb;
+@@ -1964,6 +2193,12 @@ module hacc_tb;
      tap_abort = 1'b0;
      tap_check_idcode("after trst_n in an instruction scan");
  
 +    if (!highest_cases_done)
 +      fail("the highest-score cases outlasted the TAP scans, which moves the tap run's cycle count");
 +    wait (highest_cases_done);
++    process::self().set_randstate(random_state);
 +    $display("tap: highest-score cases done in cycle %0d, TAP scans in cycle %0d", highest_cases_end,
 +             hacc_bench_pkg::cycle);
      tap_capture_edge();
      small_query(6);
    endtask
-diff --git a/tb/models/fakeregfile_128x64.sv b/tb/models/fakeregfile_128x64.sv
-index 0b99859..6cfbfca 100644
---- a/tb/models/fakeregfile_128x64.sv
-+++ b/tb/models/fakeregfile_128x64.sv
-@@ -88,4 +88,9 @@ module fakeregfile_128x64 (
-     if (wen_in && hacc_bench_pkg::bank_notes_on)
-       hacc_bench_pkg::note_bank_write(slice_number, slot_number, int'(waddr_in), wdata_in[63]);
- 
-+  // last line written back
-+  always_ff @(posedge wclk)
-+    if (wen_in && waddr_in == 7'd127 && slice_number >= 0 && slice_number < hacc_bench_pkg::SWEEP_SLICES)
-+      hacc_bench_pkg::last_line_write[slice_number] = hacc_bench_pkg::cycle;
-+
- endmodule
