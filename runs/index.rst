@@ -565,3 +565,36 @@ probe.
      - 
      - 
      - 
+   * - :doc:`kept_slew`, the top's nets built on purpose at SS (release
+       1.3: 24 inputs above 288 ps, worst 323.8 ps)
+     - d4571ea
+     - hacc_top
+     - final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - worst 231.4 ps over 12,861 inputs
+   * - :doc:`release`, copies of the top's clock mux barred, 11 copies
+       before (hold buffers 8.23%, shift hold -41.8 ps at FF in flat timing)
+     - d4571ea
+     - hacc_top
+     - final
+     - +66.7 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 
+     - 0
+     - 4,892.3 (phases 1,667.8 ps apart at SS)
+   * - :doc:`release`, release 1.3.1, ``make signoff SIGNOFF_FLAGS=--release``
+       from a clean checkout
+     - 66d3b11
+     - both
+     - sign-off
+     - +66.7 (top), +98.0 (partition)
+     - 0
+     - +5.5 (top), +15.8 (partition)
+     - 
+     - 0
+     - 4,892.3 top, 893.9 partition

@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 1.3.1
+-------------
+
+Commit 66d3b11. Release 1.3.1 changes no RTL. The top's tree builder no
+longer copies the top's clock mux, the first strip repeater behind a
+partition's drain or spill pin stands within 60 um of it, ``make
+kept-slew`` holds every input on a net built on purpose to 288 ps at SS,
+the phase check's floor is 1.6 ns, and the read-rule check runs in the
+design's bench. The partition's layout and record are release 1.3's; the
+top's figures were recorded with ``--record --only`` of the checks that make
+them (lock, bench, size, placement, routing, slack, exceptions, constrained,
+sdc and power) on the layout of d4571ea, which a build from an empty folder
+repeats byte for byte. A clean checkout of 66d3b11, with an empty build
+folder linked under /var/cache and an empty HOME, ran ``make signoff
+SIGNOFF_FLAGS=--release`` once: ``make signoff: PASS`` in 156 min, beside other runs on the
+machine. That checkout has no copy of the specification's lock beside it,
+so sign-off's lock check was not applicable there; run in the working
+tree, whose limit files are those of 66d3b11, it passes at both levels (2
+of 2 items each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - sign-off of hacc_slice
+     - SIGNOFF PASS, 28 checks, record 16 of 16; power 24.35 mW, setup +98.0 ps, hold
+       +15.8 ps; mutants 30 of 30 and 18 of 20 by the design's bench, which
+       now holds the read-rule check (26 of 30 in release 1.3); coverage
+       100% of lines and branches; gatesim 24 of 24
+   * - sign-off of hacc_top
+     - SIGNOFF PASS, 30 checks, record 17 of 17; block power 117.71 mW,
+       setup +66.7 ps (func SS), hold +5.5 ps (func FF); IR 1.35% VDD and
+       1.14% VSS; mutants 29 of 30 and 20 of 20; gatesim 24 of 24
+   * - flat timing, both levels' netlists
+     - every mode at SS and FF at or above zero: func setup +65.8 ps (SS),
+       hold +6.1 ps (FF); shift and capture setup +143.2 ps, hold +6.1 ps
+   * - cell mix and hold buffers
+     - SLVT 11.21% of the partition's cells, 0% of the top's, 5.24% of the
+       whole; hold buffers 4.74%, 3.37% and 3.95% of the logic area
+   * - shift phases at the flops
+     - passed against the 1.6 ns floor: the closest pair is phase 0 to
+       phase 1, 1,667.8 ps at SS and 1,839.3 ps at FF (release 1.3: phase 4
+       to phase 0, 1,506.6 ps at SS)
+   * - inputs on nets built on purpose
+     - passed: 12,861 inputs on 5,126 dont-touch nets, worst 231.4 ps at SS
+       against 288 ps (release 1.3: 24 above, worst 323.8 ps)
+   * - routed floorplan
+     - passed: outline 2.50:1, channels 11.95 um, 8 chains of 793 to 794
+       scan flops at the top
+   * - hand-off views, timing reports, IR at the shift workload by the
+       project's script and by sign-off, scan shift, four-state reset,
+       capture, MBIST and TAP simulations of the final netlists
+     - every step passed; IR at the shift workload by sign-off: top 61.8
+       mW, 0.76% VDD and 0.64% VSS, partition 13.78 mW, 0.04% a rail
+
 Release 1.3
 -----------
 
