@@ -362,40 +362,52 @@ set position [dict create]
 foreach inst $new_cells {
   dict set position [$inst getName] [$inst getLocation]
 }
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_cells {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
-        continue
+# Thirty rounds: each cell moves to the mean of the cells it connects to,
+# new ones where they stand, and of its anchor, counted three times, if it
+# has one.
+proc gather {cells anchors} {
+  for {set round 0} {$round < 30} {incr round} {
+    foreach inst $cells {
+      set xs {}
+      set ys {}
+      if {[dict exists $anchors [$inst getName]]} {
+        lassign [dict get $anchors [$inst getName]] ax ay
+        set xs [lrepeat 3 $ax]
+        set ys [lrepeat 3 $ay]
       }
-      foreach other [$net getITerms] {
-        set cell [$other getInst]
-        if {$cell eq $inst} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
           continue
         }
-        if {[dict exists $position [$cell getName]]} {
-          lassign [dict get $position [$cell getName]] x y
-        } else {
-          lassign [$cell getLocation] x y
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell eq $inst} {
+            continue
+          }
+          if {[dict exists $::position [$cell getName]]} {
+            lassign [dict get $::position [$cell getName]] x y
+          } else {
+            lassign [$cell getLocation] x y
+          }
+          lappend xs $x
+          lappend ys $y
         }
-        lappend xs $x
-        lappend ys $y
       }
-    }
-    if {[llength $xs]} {
-      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-      set x [expr {min(max($x, [$fence_box xMin]), [$fence_box xMax] - [[$inst getMaster] getWidth])}]
-      set y [expr {min(max($y, [$fence_box yMin]), [$fence_box yMax] - [[$inst getMaster] getHeight])}]
-      dict set position [$inst getName] [list $x $y]
+      if {[llength $xs]} {
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set x [expr {min(max($x, [$::fence_box xMin]), [$::fence_box xMax] - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max($y, [$::fence_box yMin]), [$::fence_box yMax] - [[$inst getMaster] getHeight])}]
+        dict set ::position [$inst getName] [list $x $y]
+      }
     }
   }
 }
-# Clock: each new flop hangs on the nearest leaf net of its clock's tree,
-# with no new gate, so it is clocked with its neighbours of that phase.
+gather $new_cells [dict create]
+
+# Clock: each new flop hangs on a leaf net of its clock's tree, with no new
+# gate, so it is clocked with its neighbours of that phase.
 proc tree_leaves {source} {
   set pin [lindex [split $source /] end]
   set name [join [lrange [split $source /] 0 end-1] /]
@@ -570,37 +582,12 @@ set_propagated_clock [all_clocks]
 # The flops then move toward their leaf's buffer as well, three times the
 # pull of a data pin, so that the clock wire stays short: flops 60 to 75 um
 # from their leaf saw 78 ps of clock slew at TT against sign-off's 60 ps.
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_registers {
-    lassign [[driver_of [dict get $chosen_leaf [$inst getName]]] getAvgXY] found lx ly
-    set xs [lrepeat 3 $lx]
-    set ys [lrepeat 3 $ly]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set cell [$other getInst]
-        if {$cell eq $inst} {
-          continue
-        }
-        if {[dict exists $position [$cell getName]]} {
-          lassign [dict get $position [$cell getName]] x y
-        } else {
-          lassign [$cell getLocation] x y
-        }
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set x [expr {min(max($x, [$fence_box xMin]), [$fence_box xMax] - [[$inst getMaster] getWidth])}]
-    set y [expr {min(max($y, [$fence_box yMin]), [$fence_box yMax] - [[$inst getMaster] getHeight])}]
-    dict set position [$inst getName] [list $x $y]
-  }
+set anchors [dict create]
+foreach inst $new_registers {
+  lassign [[driver_of [dict get $chosen_leaf [$inst getName]]] getAvgXY] found lx ly
+  dict set anchors [$inst getName] [list $lx $ly]
 }
+gather $new_registers $anchors
 
 foreach inst $new_cells {
   $inst setLocation {*}[dict get $position [$inst getName]]
