@@ -12,8 +12,9 @@ outline that the die area goal asks for, once the first layouts had shown
 its cost, row F10 from a later reading of the top's north and south
 strips, rows T1 to T3 from a reading of the test modes' clocks and of
 the sign-off steps of release 1.0, rows B1 to B3 from a reading of the
-bench and the project's timers after release 1.2, and rows E1 to E5 from a
-reading of the plan's second power and area round. Each fix is now part of
+bench and the project's timers after release 1.2, rows E1 to E5 from a
+reading of the plan's second power and area round, and rows G1 to G4 from a
+reading of the plan's section for release 1.3.1 and the highest-score ECO. Each fix is now part of
 the specification.
 
 The last column says whether the covering test or run has passed. The
@@ -25,8 +26,9 @@ S3 were closed on the layouts of
 commit a8e1e45; rows F1 to F9 on the release build of the new outline
 (runs/release.rst), rows T1 to T3 on that of release 1.1, row F10 on
 the record run of release 1.2, rows B1 to B3 with the bench of commit
-f214a37 on release 1.2's layouts, and rows E1 to E5 on the layouts of
-release 1.3.
+f214a37 on release 1.2's layouts, rows E1 to E5 on the layouts of
+release 1.3, and rows G1 to G4 on the ECO's layout of release 1.3.1's top
+(runs/eco_highest_score.rst).
 
 .. list-table::
    :header-rows: 1
@@ -485,6 +487,69 @@ release 1.3.
      - the top's electrical check; ``make scan-en-settling``; the
        integration notes
      - passed: transition within the library's 320 ps limit
+
+   * - G1
+     - Each entry of a table beat compared with the running maximum alone
+       cannot pick the larger of the two: with a maximum of 100 and a beat
+       of 200 and 300 both compares say greater, and a fixed-priority
+       select loads 200, at the start of almost every drain.
+     - medium
+     - The beat's larger valid score is taken first and registered on the
+       take, then compared with the maximum at the next edge.
+     - the patched bench: the field against the patched model at every
+       end-of-query beat of every run, and the tap run's last-beat cases
+       with the second entry larger and with the first larger
+     - passed: bench 17 of 17 and gatesim 24 of 24 with both patches;
+       the select that loads the first of two entries fails four runs
+   * - G2
+     - A maximum loaded only on a take never sees the last beat's
+       registered score, a beat register that is not cleared carries one
+       query's score into the next, and an empty spill buffer with a last
+       beat below MIN_SCORE leaves no readout or flush between the last
+       take and the response.
+     - medium
+     - The beat register has a valid bit, the maximum loads on the edge
+       after each take, and both clear at reset and when the end-of-query
+       beat is accepted. The drain's states put three edges between the
+       last table take and the loading of the end-of-query beat (the
+       specification's edge table), and the maximum is final after one, so
+       the beat needs no wait of its own. An explicit wait in the candidate
+       register's load, tried first, put 259 more registers into the ECO's
+       changed set and failed sign-off's equivalence on them (below).
+     - the tap run's case with an empty spill buffer and the last beat
+       below MIN_SCORE, followed by a query with a lower maximum; the
+       bench's assertion of the three edges at every end-of-query beat
+     - passed: every run's closest end-of-query beat is three edges after
+       the last table take (four in test_mode)
+   * - G3
+     - The ECO's new flops load leaves of the ``scan_en`` tree, which is
+       kept out of the repair, and a clock gate added for them would put
+       them one stage later on phase 0, so release 1.4 could give back
+       both fixes of release 1.3.1.
+     - medium
+     - The ECO's floors are release 1.3.1's figures: every input on a net
+       built on purpose at most 288 ps at SS, and the shift phases at
+       least 1.6 ns apart. New flops hang on existing leaf nets of the
+       top's clock tree, and take ``scan_en`` from leaves that have room
+       below the tree's 64 loads, so no leaf needed resizing.
+     - ``make kept-slew`` and the phase check on the ECO's layout
+       (``make eco-final-checks``)
+     - passed on the ECO's layout: worst input on a net built on purpose
+       255.0 ps at SS, closest shift phases 1,666.7 ps at SS and
+       1,838.8 ps at FF
+   * - G4
+     - The routed top is filled, so with every start cell locked there is
+       no free site for the ECO's cells; removing fill removes start
+       cells, and refill and antenna cells would count as added cells.
+     - low
+     - Fill comes out only around the new cells in the merge fence.
+       Sign-off's frozen placement comparison leaves fill out, so only the
+       swept gates and the renamed registers are listed under except; the
+       added-cells goal counts placed cells, which leave fill, taps and
+       antenna cells out.
+     - the ECO's frozen check and its added-cells goal
+     - frozen check passed; the added-cells goal is missed, 659 placed
+       cells added against 618 allowed (runs/eco_highest_score.rst)
 
 One smaller fault was fixed without a row. The die height in the first cut
 did not add up from its parts, and the specification now states the margins.

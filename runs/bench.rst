@@ -488,3 +488,45 @@ netlists of both levels, each from three random starts and from all ones,
 and every run passed (24 of 24 items at each level).
 
 Not yet run: timing-aware simulation of any kind.
+
+Highest-score bench
+-------------------
+
+The bench of the highest-score ECO is release 1.3.1's bench with
+``eco/highest_score_bench.patch`` applied, run on the patched RTL of
+``eco/highest_score.patch`` through ``signoff/hacc_top_eco.toml``. The
+model checks the field at every end-of-query beat of every run, and bit 95
+as reserved; every other response is compared whole with 0 in bits 95:64.
+The cases sit in test=tap, on the clk side while its first TAP scans run,
+with their own random source, and the run keeps its 13,343 cycles. Each
+run prints its closest end-of-query beat: three edges after the last table
+take in eleven runs, four in test=test_mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - mutants of the patched RTL (30 drawn over all modules, 20 more in
+       control logic)
+     - 29 of 30 (1 proved equivalent, 1 set aside by rule) and 20 of 20;
+       the survivor is 27, the spill arbiter's pointer, as in release
+       1.3.1; two drawn mutants fell in the new drain logic and test=hazards
+       caught both
+   * - design, bench and gatesim with both patches
+     - 14 of 14, 17 of 17, 24 of 24 on the ECO's synthesized and final
+       netlists
+
+The failures on bad patches, on scratch copies (on the first version of
+the patches, whose RTL also held responses behind the valid bit, and the
+early load again on the current ones): a select that loads the
+first of two entries that both beat the maximum fails hazards, queries,
+spill and tap ("end-of-query highest table score 500, expected 700"); an
+end-of-query beat loaded one edge early fails 10 of 12 runs ("loaded 2
+edges after the last table take, at least 3 expected"); a maximum loaded
+two edges late fails the three last-beat cases of tap; no clear at the
+end-of-query beat fails 9 of 12 runs; no clear at reset fails resets and
+tap. The distance is bounded from below by the edge that writes each
+slice's line 127 back, since the bench cannot see the take: where the
+drain waits for the last slice the bound is the take itself (the tap
+cases), and elsewhere a beat loaded too early can go unseen.

@@ -598,3 +598,15 @@ probe.
      - 
      - 0
      - 4,892.3 top, 893.9 partition
+   * - :doc:`eco_highest_score`, highest-score ECO on release 1.3.1's top
+       (frozen, equiv, rtl, electrical, slack, gatesim pass; added-cells
+       goal missed, 659 against 618)
+     - 87a6604
+     - hacc_top
+     - ECO
+     - +34.6 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 
+     - 0 (on an earlier ECO layout)
+     - 4,969.2

@@ -123,14 +123,18 @@ partition into 0.30, 0.34 and 0.75 mW.
 - The highest-score change (the end-of-query beat's slot 1 bits 94:64) is
   built as an ECO on release 1.3.1's routed top (`make eco-final`,
   signoff/hacc_top_eco.toml, runs/eco_highest_score.rst), and release 1.4
-  has had no release run. On release 1.3.1's layout, the ECO of commit
-  096ab95 passes sign-off's frozen, equivalence, RTL, electrical, slack
-  and netlist simulation checks (DRC passed on the ECO before that
-  commit's changes), and the patched bench passes design, bench and
-  netlist simulation. Its clock, power and IR checks, its goals, its
-  mutants and coverage with the patched bench, the project's own checks on
-  its layout, its hand-off views and `make signoff` for release 1.4 are
-  still to run. An
+  has had no release run. On release 1.3.1's layout the ECO (commit
+  87a6604) passes sign-off's frozen, equivalence, RTL, electrical, slack
+  (setup +34.6 ps, hold +5.5 ps), netlist simulation and mutant checks
+  (29 of 30, 20 of 20 with the patched bench), and the project's own
+  checks on its layout (flat timing, shift phases 1,666.7 ps apart at SS,
+  nets built on purpose at most 255.0 ps, hold buffers, floorplan,
+  hand-off views). Its goal on added cells is missed: 659 placed cells
+  against 618, twice the patch's 309, since the repair adds 324 buffers
+  and hold cells. A whole sign-off run of its configuration, its DRC on
+  the final layout (it passed on an earlier ECO layout), the shift
+  workload's power and IR, the netlist simulations of `make eco-sims` and
+  release 1.4's `make signoff` are still to run. An
   earlier version of the patch, which also held the candidate register's
   load of a response while a larger score was on its way, failed
   sign-off's equivalence check on the 259 registers behind that load and
@@ -251,5 +255,6 @@ places the top, runs early sign-off on both placed levels, the scan shift,
 capture, MBIST and TAP simulations of both levels and the four-state reset
 simulation, and runs the project's checks on damaged inputs, which must
 fail. It ends with a line `N passed, N failed`. In a fresh clone of commit
-dc6ac41 with an empty HOME it gave 14 passed, 0 failed in 17.9 minutes on
-this machine, with other runs beside it.
+ec3818c (release 1.3.1 and its records) with an empty HOME it gave 14
+passed, 0 failed in 18.4 minutes on this machine, with other runs beside
+it. It does not run the ECO.
