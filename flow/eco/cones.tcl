@@ -10,6 +10,8 @@
 # unchanged: the equivalence check of the ECO's netlist against the new
 # netlist is what proves it.
 
+source [file join [file dirname [info script]] netlist.tcl]
+
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
 }
@@ -23,11 +25,6 @@ if {[file extension $::env(ECO_NETLIST)] eq ".odb"} {
   link_design hacc_top
 }
 set block [ord::get_db_block]
-
-proc register_name {name} {
-  regsub {\$_[A-Za-z0-9_]+_$} $name {} name
-  return [string map {\\ {}} $name]
-}
 
 proc cell_kind {inst} {
   set master [$inst getMaster]
@@ -48,15 +45,6 @@ proc cell_kind {inst} {
     return buffer
   }
   return logic
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # Each net's value under 512 random patterns, one bit a pattern. A leaf

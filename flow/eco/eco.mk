@@ -71,7 +71,7 @@ eco_cones = ECO_PASS=$(1) ECO_NETLIST=$(2) ECO_SIGNATURES=$(ECO_BUILD)/release_s
 $(ECO_BUILD)/layout_drivers.txt: $(TOP_BUILD)/final.odb $(ECO_FLOW)/drivers.tcl
 	ECO_LAYOUT=$(TOP_BUILD)/final.odb ECO_DRIVERS=$@ $(call layout_script,$(ECO_FLOW)/drivers.tcl,$(ECO_BUILD)/drivers.log)
 
-$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v $(ECO_FLOW)/cones.tcl $(ECO_BUILD)/layout_drivers.txt
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v $(ECO_FLOW)/cones.tcl $(ECO_FLOW)/netlist.tcl $(ECO_BUILD)/layout_drivers.txt
 	$(call eco_cones,release,$(TOP_BUILD)/synth.v,$(ECO_BUILD)/cones_release.log)
 	$(call eco_cones,change,$(ECO_BUILD)/synth.v,$(ECO_BUILD)/cones_change.log)
 	grep 'FLW-006[12]' $(ECO_BUILD)/cones_change.log
@@ -84,7 +84,7 @@ ECO_SETTINGS = $(ECO_FENCE) $(ECO_FILL_MARGIN) $(ECO_CLOCK_LEAF_LOADS) $(ECO_CLO
   $(ECO_SCAN_LEAF_LOADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
 
 $(ECO_BUILD)/stamps/eco.sum: $(ECO_BUILD)/cones.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/scan_chains.txt \
-  $(ECO_FLOW)/function.tcl $(TOP_FLOW)/hold_repair.tcl $(TOP_FLOW)/config.mk top-always
+  $(ECO_FLOW)/function.tcl $(ECO_FLOW)/netlist.tcl $(TOP_FLOW)/hold_repair.tcl $(TOP_FLOW)/config.mk top-always
 	$(call top_stamp,$(ECO_SETTINGS) $(TOP_FLOW_TOOLS))
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/eco.sum

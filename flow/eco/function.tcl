@@ -8,6 +8,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] netlist.tcl]
 source [file join [file dirname [info script]] .. hacc_top hold_repair.tcl]
 read_db $::env(ECO_START)
 source $::env(ECO_CONES)
@@ -41,11 +42,6 @@ proc note {line} {
   utl::info FLW 70 $line
 }
 
-proc register_name {name} {
-  regsub {\$_[A-Za-z0-9_]+_$} $name {} name
-  return [string map {\\ {}} $name]
-}
-
 # Pins join and leave nets built on purpose too, which are kept from the
 # repair by dont-touch; they stay kept.
 proc join_net {term net} {
@@ -64,15 +60,6 @@ proc leave_net {term} {
   $net setDoNotTouch 0
   $term disconnect
   $net setDoNotTouch $kept
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 set touched [dict create]
