@@ -134,7 +134,8 @@ ECO_CHECK_VARS = HANDOFF=$(ECO_BUILD)/handoff HANDOFF_TOP_DB=$(ECO_BUILD)/final.
   HANDOFF_TOP_GDS=$(ECO_BUILD)/final.gds FINAL_CHECKS=$(ECO_BUILD)/final_checks \
   FINAL_TOP_DEF=$(ECO_BUILD)/final.def FINAL_KEPT_DB=$(ECO_BUILD)/final.odb
 ECO_NETSIM = NETSIM=$(ECO_BUILD)/netsim NETSIM_SLICE_DB=$(TOP_ROOT)/build/hacc_slice/final.odb \
-  NETSIM_TOP_DB=$(ECO_BUILD)/final.odb TOP_SIM_CHAINS=$(ECO_BUILD)/scan_chains.txt
+  NETSIM_TOP_DB=$(ECO_BUILD)/final.odb TOP_SIM_CHAINS=$(ECO_BUILD)/scan_chains.txt \
+  NETSIM_RTL='$(SLICE_RTL) $(filter-out $(addprefix %/,$(notdir $(SLICE_RTL))),$(ECO_RTL))'
 
 .PHONY: eco-handoff eco-final-checks eco-sims
 eco-handoff: $(ECO_BUILD)/final.odb
