@@ -130,7 +130,10 @@ at SS, hold +6.1 ps at FF; shift and capture setup +143.2 ps), shift phases
 purpose at most 255.0 ps at SS (a stream net from partition 2 that the ECO
 taps), hold buffers 3.39% of the top's logic area and 3.96% of the whole,
 the routed floorplan with eight chains of 801 to 802 flops, and the hand-off
-views and their check.
+views and their check. The netlist simulations of the ECO's netlist (``make
+eco-sims``, with the patched RTL as the capture's reference) pass: scan
+shift through all 40 chains, four-state reset with no unknown control
+output, capture of every flop in four patterns, MBIST and TAP.
 
 What failed on the way
 ----------------------
@@ -160,5 +163,4 @@ What failed on the way
 
 What was not run: a whole sign-off run of the ECO's configuration to its
 verdict, its DRC on the final layout, the power and IR checks at the shift
-workload, the scan shift and other simulations of the ECO's netlist
-(``make eco-sims``), and release 1.4's ``make signoff``.
+workload, and release 1.4's ``make signoff``.

@@ -129,12 +129,13 @@ partition into 0.30, 0.34 and 0.75 mW.
   (29 of 30, 20 of 20 with the patched bench), and the project's own
   checks on its layout (flat timing, shift phases 1,666.7 ps apart at SS,
   nets built on purpose at most 255.0 ps, hold buffers, floorplan,
-  hand-off views). Its goal on added cells is missed: 659 placed cells
+  hand-off views) and the scan shift, reset, capture, MBIST and TAP
+  simulations of its netlist. Its goal on added cells is missed: 659 placed cells
   against 618, twice the patch's 309, since the repair adds 324 buffers
   and hold cells. A whole sign-off run of its configuration, its DRC on
   the final layout (it passed on an earlier ECO layout), the shift
-  workload's power and IR, the netlist simulations of `make eco-sims` and
-  release 1.4's `make signoff` are still to run. An
+  workload's power and IR and release 1.4's `make signoff` are still to
+  run. An
   earlier version of the patch, which also held the candidate register's
   load of a response while a larger score was on its way, failed
   sign-off's equivalence check on the 259 registers behind that load and
