@@ -117,11 +117,11 @@ commit 87a6604, the same DEF by checksum as at 096ab95):
        hold cells on the scan links and on old nets that took new loads.
        Counted by logic cells, buffers and ties aside, the ECO adds 309
        cells.
-   * - clocks, power, IR, bench, coverage, routing, and the rest of a
-       whole run
-     - a whole run of signoff/hacc_top_eco.toml was under way at this
-       record; an earlier ECO layout failed clocks (78 ps of slew at TT at
-       far flops, since fixed) and passed IR and routing
+   * - clocks, power, IR, bench, coverage, routing, macros, corners,
+       parasitics, constrained, exceptions, sdc
+     - passed in a whole run of signoff/hacc_top_eco.toml, whose DRC was
+       still running at this record; before the flops were pulled toward
+       their clock leaves, clocks failed with 78 ps of slew at TT
 
 The project's own checks on the ECO's layout (``make eco-final-checks``):
 flat timing at or above zero in every mode and corner (func setup +20.2 ps
@@ -161,6 +161,6 @@ What failed on the way
   cells on the compare paths; hold is now repaired on the extracted wires
   only.
 
-What was not run: a whole sign-off run of the ECO's configuration to its
-verdict, its DRC on the final layout, the power and IR checks at the shift
-workload, and release 1.4's ``make signoff``.
+What was not run: the DRC of the whole run on the final layout (it passed
+on the ECO's layout before commit 096ab95), the power and IR checks at the
+shift workload, and release 1.4's ``make signoff``.

@@ -124,18 +124,19 @@ partition into 0.30, 0.34 and 0.75 mW.
   built as an ECO on release 1.3.1's routed top (`make eco-final`,
   signoff/hacc_top_eco.toml, runs/eco_highest_score.rst), and release 1.4
   has had no release run. On release 1.3.1's layout the ECO (commit
-  87a6604) passes sign-off's frozen, equivalence, RTL, electrical, slack
-  (setup +34.6 ps, hold +5.5 ps), netlist simulation and mutant checks
-  (29 of 30, 20 of 20 with the patched bench), and the project's own
+  87a6604) passes every check of its sign-off configuration that has
+  finished, among them frozen, equivalence, RTL, electrical, slack (setup
+  +34.6 ps, hold +5.5 ps), clocks, power, IR, bench, coverage, netlist
+  simulation and mutants (29 of 30, 20 of 20 with the patched bench), and
+  the project's own
   checks on its layout (flat timing, shift phases 1,666.7 ps apart at SS,
   nets built on purpose at most 255.0 ps, hold buffers, floorplan,
   hand-off views) and the scan shift, reset, capture, MBIST and TAP
   simulations of its netlist. Its goal on added cells is missed: 659 placed cells
   against 618, twice the patch's 309, since the repair adds 324 buffers
-  and hold cells. A whole sign-off run of its configuration, its DRC on
-  the final layout (it passed on an earlier ECO layout), the shift
-  workload's power and IR and release 1.4's `make signoff` are still to
-  run. An
+  and hold cells. Its DRC on the final layout (it passed on an earlier ECO
+  layout), the shift workload's power and IR and release 1.4's `make
+  signoff` are still to run. An
   earlier version of the patch, which also held the candidate register's
   load of a response while a larger score was on its way, failed
   sign-off's equivalence check on the 259 registers behind that load and
