@@ -2,15 +2,20 @@
 //
 // The start bit from the TAP is synchronized and a run is launched on its
 // rising edge, once it has been seen low since reset or since the last run.
-// A launch that mbist_allowed does not permit ends at once as refused.
+// A launch that mbist_allowed does not permit ends at once as refused, and so
+// does a start that is already high when reset ends, which never runs.
 // Otherwise the slices and the spill engine run until every one reports
 // done, their fail bits are held, and done rises once every engine has
 // stopped. Start falling at any time stops the engines and clears the result.
+// Done rises only once the TAP has seen it low (tap_seen, synchronized here),
+// so that every rise of done reaches the TAP and the TAP takes fail and
+// refused afresh for each result.
 module hacc_mbist_seq (
   input  logic       clk,
   input  logic       rst_n,
 
   input  logic       tap_start,
+  input  logic       tap_seen,
   output logic       done,
   output logic [4:0] fail,
   output logic       refused,
@@ -37,6 +42,7 @@ module hacc_mbist_seq (
 
   seq_state_t state_q;
   logic       start;
+  logic       seen;
   logic       armed_q;
   logic       launch;
   logic       complete_q;
@@ -54,8 +60,14 @@ module hacc_mbist_seq (
     .sync_out(start)
   );
 
+  hacc_sync u_seen_sync (
+    .clk(clk),
+    .async_in(tap_seen),
+    .sync_out(seen)
+  );
+
   // Arm only on a low start, so that a start held high across rst_n never
-  // launches a run.
+  // launches a run; IDLE refuses such a start instead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed_q <= 1'b0;
@@ -92,7 +104,8 @@ module hacc_mbist_seq (
           if (launch && allowed) begin
             state_q <= RUN;
             run_q <= 1'b1;
-          end else if (launch) begin
+          end else if (start) begin
+            // a launch that is not allowed, or a start high since reset
             state_q <= RESULT;
             refused_q <= 1'b1;
           end
@@ -128,12 +141,13 @@ module hacc_mbist_seq (
     end
   end
 
-  // done trails fail and refused by a cycle
+  // done trails fail and refused by a cycle or more, and rises only while
+  // the TAP's view of it is low
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q <= 1'b0;
     end else begin
-      done_q <= (state_q == RESULT);
+      done_q <= (state_q == RESULT) && (done_q || !seen);
     end
   end
 

@@ -3,9 +3,14 @@
 // The 16-state controller runs on tck and is reset by trst_n or by five tck
 // edges with tms high. One 32-bit shift register serves every data register,
 // with tdi entering at the top of the selected length, and tdo is launched on
-// the falling edge. Done from the MBIST sequencer is synchronized here, while
-// its fail and refused bits are taken directly because they hold still from
-// before done rises.
+// the falling edge. Done from the MBIST sequencer is synchronized here, and
+// fail and refused, which hold still from before done rises, are taken into
+// registers of this domain on the first synchronized sample of done. The
+// status shows done only after three samples in a row, so the one taken
+// holds the result of that done (done and its bits clear together), and it
+// keeps that result until done is seen low, even where rst_n has cleared the
+// sequencer's bits. mbist_seen, the latest sample, goes back to the
+// sequencer, which raises done again only after this side has seen it low.
 module hacc_tap
   import hacc_pkg::*;
 (
@@ -18,7 +23,8 @@ module hacc_tap
   output logic       mbist_start,
   input  logic       mbist_done,
   input  logic [4:0] mbist_fail,
-  input  logic       mbist_refused
+  input  logic       mbist_refused,
+  output logic       mbist_seen
 );
 
   typedef enum logic [3:0] {
@@ -52,6 +58,8 @@ module hacc_tap
   logic               start_q;
   logic               tdo_q;
   logic               done_sync;
+  logic [2:0]         done_seen_q;
+  logic [5:0]         result_q;
   logic [7:0]         status;
 
   // controller
@@ -112,8 +120,26 @@ module hacc_tap
     .sync_out(done_sync)
   );
 
-  // fail and refused are read only behind the synchronized done
-  assign status = done_sync ? {mbist_refused, mbist_fail, |mbist_fail, 1'b1} : 8'b0;
+  // the last three samples of done, newest first
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_seen_q <= 3'b0;
+    end else begin
+      done_seen_q <= {done_seen_q[1:0], done_sync};
+    end
+  end
+
+  // refused and fail, taken on the first sample of done high
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      result_q <= 6'b0;
+    end else if (done_sync && !done_seen_q[0]) begin
+      result_q <= {mbist_refused, mbist_fail};
+    end
+  end
+
+  assign status = (&done_seen_q) ? {result_q[5], result_q[4:0], |result_q[4:0], 1'b1} : 8'b0;
+  assign mbist_seen = done_seen_q[0];
 
   // data registers
   always_comb begin

@@ -133,7 +133,8 @@ module hacc_test (
     .mbist_start(tap_start),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
-    .mbist_refused(mbist_refused)
+    .mbist_refused(mbist_refused),
+    .mbist_seen(tap_seen)
   );
 
   // MBIST
@@ -141,6 +142,7 @@ module hacc_test (
     .clk(clk_top),
     .rst_n(rst_top_n),
     .tap_start(tap_start),
+    .tap_seen(tap_seen),
     .done(mbist_done),
     .fail(mbist_fail),
     .refused(mbist_refused),
