@@ -75,9 +75,10 @@ set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # MBIST crossings
 # The TAP start bit reaches the sequencer through a two-flop synchronizer and
-# done comes back through another, while fail and refused are read only once
-# the synchronized done is high. We bound every path between tck and clk to
-# one core clock period and leave out hold.
+# done comes back through another. The TAP takes fail and refused into its own
+# registers on the first synchronized sample of done, and its latest sample of
+# done returns to the sequencer through a third synchronizer. We bound every
+# path between tck and clk to one core clock period and leave out hold.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
