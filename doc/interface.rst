@@ -421,8 +421,10 @@ Resets
        queues, spill pointers, counters and configuration, returns to its
        reset value; postings in flight are lost; each slice then clears its
        128 lines, and ``post_ready`` stays low until all four are clear
-       (about 140 cycles). A running MBIST stops. The TAP is untouched, and
-       an MBIST start held high across ``rst_n`` does not start a new run
+       (about 140 cycles). A running MBIST stops. The TAP is untouched. An
+       MBIST start bit that is high when ``rst_n`` ends, whether set before
+       or during the reset, starts no run and is refused, so MBIST_STATUS
+       reads 8'h81 until the start bit is cleared
    * - ``trst_n``
      - 1 ``tck`` cycle
      - the TAP returns to Test-Logic-Reset with IDCODE in the instruction
@@ -471,12 +473,16 @@ The instruction register is 4 bits and captures 4'b0001.
 
 MBIST_STATUS bit 0 is done, bit 1 is fail of any engine, bits 6:2 are fail
 of engines slice 0 to 3 and spill, and bit 7 is refused. Done is
-synchronized into ``tck``. The fail and refused bits are stable before done
-rises and must be read only once done reads 1.
+synchronized into ``tck``, and the TAP takes fail and refused together with
+it, so whenever done reads 1 the other bits are those of the same result.
+Once done reads 1 the status holds that result until the TAP sees done low.
+A status read while ``rst_n`` is asserted therefore returns the result or
+8'h00, never a mix.
 
 Setting the start bit starts MBIST if the block is between queries and the
 queues, slices, drain and spill buffer are empty. Otherwise the start is
 refused: done and refused rise, fail stays 0, and nothing else changes. A
+start bit that is high when ``rst_n`` ends is refused in the same way. A
 run tests every macro with a March C- algorithm, at speed on ``clk`` in
 functional mode, and takes about 2,600 cycles. While it runs ``post_ready``
 is low. At its end, or when start falls before the end, the slices clear

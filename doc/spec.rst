@@ -413,7 +413,8 @@ While ``rst_n`` is low, ``post_ready`` and ``cand_valid`` are low. In the
 first cycle after it rises they are still low, because the synchronizers hold
 reset for two more edges and the clear then follows. An MBIST start bit held
 high across ``rst_n`` does not start a new run, because an engine re-arms only
-after it has seen start low.
+after it has seen start low. The sequencer refuses such a start instead, as
+soon as the reset ends, so that the host polling MBIST_STATUS sees done.
 
 ``trst_n`` clears the TAP's flops asynchronously. The TAP is in
 Test-Logic-Reset, with IDCODE selected and the MBIST start bit low, as soon as
@@ -475,9 +476,18 @@ a run or because start fell, its slice clears the table and the spill buffer
 is left empty before traffic resumes.
 
 Only done is synchronized back into ``tck``. The fail and refused bits are
-held stable from before done rises and are read only once the synchronized
-done is 1. A separate synchronizer for fail could resolve differently from the
-one for done in the same ``tck`` cycle and report a pass on a failing macro.
+held stable from before done rises until done falls, and the TAP takes them
+into its own registers on the first synchronized sample of done high. A
+separate synchronizer for fail could resolve differently from the one for done
+in the same ``tck`` cycle and report a pass on a failing macro. The status
+shows done only after two more samples have seen it high, so the bits taken
+were still valid when taken. A reset clears done, fail and refused on the
+same ``clk`` edge, and without those registers the TAP would, for two
+``tck`` edges, show done with bits already cleared, which reads as a pass.
+The TAP sends its latest sample of done back through a synchronizer, and the
+sequencer raises done only while that sample is low. A done that falls for a
+few ``clk`` cycles in a short reset therefore still reaches the TAP as a new
+result.
 
 Floorplan
 ---------
