@@ -232,7 +232,7 @@ means ``clk`` must run while ``rst_n`` is low.
      - After release
    * - ``rst_n``
      - 8 ``clk`` cycles, and 20 ns in test mode
-     - each slice clears its 128 lines, and ``post_ready`` rises about 140
+     - each slice clears its 128 lines, and ``post_ready`` rises at most 132
        cycles later
    * - ``trst_n``
      - 1 ``tck`` cycle (20 ns), with or without ``tck`` running
@@ -281,11 +281,11 @@ the partition's pins, with no scan cell of the top on them.
    * - 0 to 7
      - top
      - ``scan_phase0``
-     - 699, and 698 for chain 7
+     - 794, and 793 for chains 4 to 7
    * - 8k+8 to 8k+15
      - ``u_slice<k>``
      - ``scan_phase<k+1>``
-     - 77, and 78 for the partition's chains 2, 5 and 7
+     - 94, and 95 for the partition's chains 1, 3, 5 and 7
 
 The scan cell (``SDFH``) has only an inverted output, so every cell inverts
 the bit that it shifts. The cells of each chain are listed in shift order,
@@ -300,8 +300,8 @@ high. It starts once ``test_mode`` has passed its two-flop synchronizer on
 ``scan_clk``, phase 1 first rises on the third rising edge after it, and
 the phases then follow in the order 1, 2, 3, 4, 0. The scan tests run
 ``scan_clk`` for four cycles before ``test_mode`` rises and wait four
-frames after it before they shift. A full load takes 699 frames (about
-7 us). A pattern may pulse ``rst_n`` while shifting, for at least 20 ns.
+frames after it before they shift. A full load takes 794 frames (about
+8 us). A pattern may pulse ``rst_n`` while shifting, for at least 20 ns.
 The phase generator has no reset but ``test_mode``, so ``rst_n`` never
 moves the phases.
 
@@ -347,17 +347,18 @@ through a synchronizer into the ``clk`` domain. A run goes as follows:
    end-of-query beat has been accepted, before the next posting.
 #. Load MBIST_CTRL and shift a 1 into it. The start bit is set in
    Update-DR.
-#. Wait about 2,600 ``clk`` cycles (3.3 us at 800 MHz), while ``post_ready``
-   stays low.
+#. Wait at most 2,575 ``clk`` cycles (3.2 us at 800 MHz), while
+   ``post_ready`` stays low. At the end of the run the slices clear their
+   tables and ``post_ready`` rises, with the start bit still high.
 #. Load MBIST_STATUS and read it until done (bit 0) reads 1. Fail and
    refused are valid from then on.
 #. Load MBIST_CTRL and shift a 0 into it. This clears done, fail and
-   refused. The slices clear their tables, and ``post_ready`` rises when
-   the block takes traffic again.
+   refused, and nothing else. The next run needs the start bit low first.
 
-A start during a query, or with anything left in the slice queues, the
-slices, the drain or the spill buffer, is refused. Done and refused then
-rise at once, fail stays 0 and nothing else changes. The host clears the
+A start outside the conditions of the Interface document (section Test
+access port), such as one during a query or during the clear after a reset,
+is refused. Done and refused then rise at once, fail stays 0 and nothing
+else changes. The host clears the
 start bit and tries again after the query has ended. A run in mid-query
 would overwrite the banks under live spill pointers and send test data as
 candidates, which is why the block refuses it. Clearing the start bit

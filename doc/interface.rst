@@ -8,6 +8,8 @@ resource it says what the outcome is, or that the order is free.
 
 All fabric ports are synchronous to ``clk`` (1.25 ns). A transfer on a
 valid/ready stream happens on a rising edge of ``clk`` where both are high.
+Once the block offers a beat on ``cand_*``, ``cand_valid`` stays high and
+``cand_data`` unchanged until the beat is taken, except through ``rst_n``.
 Bit numbering is little-endian and slot 0 is the first slot of a beat.
 
 Top-level ports
@@ -163,8 +165,10 @@ END_QUERY therefore belongs to the next query, whose table is empty.
 
 With ``cand_ready`` held high, the end-of-query beat of a full table (all
 4,096 entries, 1,024 candidate beats at a minimum score of 0, no spills)
-is taken at most 4,740 cycles after the cycle that accepts END_QUERY. The
-design takes 4,610.
+is taken at most 4,740 cycles after the cycle at which END_QUERY takes
+effect. Where every posting ahead of END_QUERY has already been written,
+that is the cycle that accepts it, and the design takes 4,610. Postings still
+in flight add the time they take to be written.
 
 Query state
 -----------
@@ -198,7 +202,7 @@ leaves score 0 free to mark other slot kinds.
      - one spilled posting, score is its increment, not filtered
    * - 0
      - 0
-     - empty slot, the rest of the beat follows it
+     - empty slot, sent as 64'h0 (ID 0), the rest of the beat follows it
    * - 0
      - 1
      - only in slot 0: the beat is a response or the end-of-query beat
@@ -245,10 +249,11 @@ A response beat has slot 0 as below and its payload in slots 1 to 3.
      - 0
      - 0
    * - END_QUERY
-     - bits 127:96 candidate slots sent in this query, 94:64 highest table
-       score, bit 95 0
+     - bits 127:96 filled candidate slots sent in this query (table and
+       partial candidates, not the empty slots of the last beat), 94:64
+       highest table score, bit 95 0
      - bits 191:160 postings accepted, 159:128 postings spilled
-     - bits 255:224 postings dropped
+     - bits 255:224 postings dropped, 223:192 0
    * - other opcode
      - 0
      - 0
@@ -315,7 +320,8 @@ Registers
      - SPILLED
      - RO
      - 0
-     - postings spilled in this query
+     - postings written to the spill buffer in this query, dropped ones not
+       included
    * - 8'h23
      - DROPPED
      - RO
@@ -323,7 +329,8 @@ Registers
      - postings dropped in this query, both spill banks full
 
 A write to a read-only or unknown address, and a write of PROBE_LIMIT
-outside 1 to 128, is answered INVALID and changes nothing. A read of an
+outside 1 to 128 (also during a query), is answered INVALID and changes
+nothing. A read of an
 unknown address is answered INVALID with read data 0. A write to MIN_SCORE
 ignores bit 31 of the data.
 
@@ -366,7 +373,8 @@ next line (modulo 128), up to PROBE_LIMIT lines in all, and then spills.
 A spilled posting goes to spill bank 0 from slices 0 and 1 and to bank 1
 from slices 2 and 3. When its own bank is full it goes to the other bank.
 When both banks (256 entries each) are full it is dropped and counted in
-DROPPED. Spilled postings are counted in SPILLED. Entries of the spill buffer
+DROPPED alone. Spilled postings are counted in SPILLED and in the
+end-of-query beat's postings spilled, and a dropped posting in neither. Entries of the spill buffer
 are sent at end-of-query as partial candidates, and the buffer is then empty.
 
 Where requests meet:
@@ -381,7 +389,10 @@ Where requests meet:
    * - one line probed in consecutive cycles
      - each probe sees every earlier write to the line, whatever the stalls
    * - two IDs racing for the last empty slot of a line
-     - the order is free: either takes the slot and the other probes on
+     - new postings of one slice probe in the order they arrive, so the
+       earlier one takes the slot. Only a re-probe or a replay of an ID can
+       reach the line before or after a newer posting, and for those the
+       order is free: either takes the slot and the other probes on
    * - a new posting and a re-probe of another ID on one line
      - the order is free, so which of two IDs spills can depend on timing.
        For each ID the outcome is consistent: all its postings of the query
@@ -421,7 +432,8 @@ Resets
        queues, spill pointers, counters and configuration, returns to its
        reset value; postings in flight are lost; each slice then clears its
        128 lines, and ``post_ready`` stays low until all four are clear
-       (about 140 cycles). A running MBIST stops. The TAP is untouched. An
+       (at most 132 cycles after ``rst_n`` is released). A running MBIST
+       stops. The TAP is untouched. An
        MBIST start bit that is high when ``rst_n`` ends, whether set before
        or during the reset, starts no run and is refused, so MBIST_STATUS
        reads 8'h81 until the start bit is cleared
@@ -479,15 +491,23 @@ Once done reads 1 the status holds that result until the TAP sees done low.
 A status read while ``rst_n`` is asserted therefore returns the result or
 8'h00, never a mix.
 
-Setting the start bit starts MBIST if the block is between queries and the
-queues, slices, drain and spill buffer are empty. Otherwise the start is
-refused: done and refused rise, fail stays 0, and nothing else changes. A
-start bit that is high when ``rst_n`` ends is refused in the same way. A
-run tests every macro with a March C- algorithm, at speed on ``clk`` in
-functional mode, and takes about 2,600 cycles. While it runs ``post_ready``
-is low. At its end, or when start falls before the end, the slices clear
-their tables and the spill buffer is left empty. Clearing the start bit
-clears done, fail and refused.
+Setting the start bit starts MBIST if the block is between queries and idle,
+which means that
+
+- no beat waits in the input register, and the slice queues, the slices, the
+  drain and the spill buffer are empty,
+- no response or candidate beat waits on ``cand_*``,
+- the clear that follows a reset has ended.
+
+Otherwise the start is refused: done and refused rise, fail stays 0, and
+nothing else changes. A start bit that is high when ``rst_n`` ends is refused
+in the same way. A run tests every macro with a March C- algorithm, at speed
+on ``clk`` in functional mode, and done rises at the sequencer at most 2,575
+cycles after the start bit is set. While it runs ``post_ready`` is low. At its
+end, or when start falls before the end, the slices clear their tables and
+the spill buffer is left empty, and the block takes traffic again with the
+start bit still high. Clearing the start bit afterwards clears only done,
+fail and refused.
 
 Partition ports
 ---------------

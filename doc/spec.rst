@@ -346,10 +346,25 @@ Throughput
 ----------
 
 Peak input is four postings a cycle, and the sustained workload at half
-occupancy must average 3. A simple queue model of the ingress with four
-postings offered a cycle, random slices and 3 to 10% re-probes accepts 3.15 to
-3.4 a cycle with 8-entry queues, 3.4 to 3.6 with 16 entries and 2.8 to 3.0
-with 4. We take 8 entries, which keeps the top near its cell estimate. The
+occupancy must average 3.
+
+The peak holds for beats that carry one posting for each slice, each of
+which finds its line at the first probe (a hit, or an insert into an empty
+slot), with ``cand_ready`` high. The testbench's full-table fill is such a
+stream, 1,024 beats of new IDs taken at one beat a cycle.
+
+The sustained workload starts from a table holding 2,048 IDs, 512 in each
+slice, which is half of its 4,096 entries. Every cycle then offers a beat of
+four postings. Each posting is, with a chance of 2%, an ID never posted
+before, and otherwise an ID drawn uniformly from those already posted, with
+an increment of 1 to 1,000. ``post_valid`` is high in every cycle,
+``cand_ready`` is high throughout, and the rate is the number of postings
+accepted over 3,000 cycles, from 200 beats after the fill. About 300 new IDs
+arrive over the run.
+
+A simple queue model of the ingress with four postings offered a cycle,
+random slices and 3 to 10% re-probes accepts 3.15 to 3.4 a cycle with 8-entry
+queues, 3.4 to 3.6 with 16 entries and 2.8 to 3.0 with 4. We take 8 entries, which keeps the top near its cell estimate. The
 testbench's workload run measures the real figure, and the queues grow if it
 falls short.
 
@@ -406,7 +421,7 @@ low. The minimum length of 8 ``clk`` cycles gives that edge in all domains
 with a wide margin, even for a pulse that begins just after an edge. The
 slices' clear follows by itself after release. Each slice sweeps its 128 lines
 and writes them empty with ``req_ready`` low, and ``post_ready`` stays low
-until all four are clear (about 140 cycles). The clear starts from the reset
+until all four are clear (132 cycles after release). The clear starts from the reset
 state and does not depend on how long ``rst_n`` was held.
 
 While ``rst_n`` is low, ``post_ready`` and ``cand_valid`` are low. In the
@@ -460,7 +475,7 @@ banks unclocked in shift and capture.
 
 MBIST runs at speed on ``clk`` in ``func``. Each slice runs a March C- test on
 its eight banks in parallel and the top runs one on the spill banks, which
-sets the length of a run at about 2,600 cycles. The TAP (IEEE 1149.1, with
+sets the length of a run (Interface, Test access port). The TAP (IEEE 1149.1, with
 BYPASS, IDCODE and the MBIST control and status registers) starts the run
 through a synchronizer into the ``clk`` domain. An engine starts on a rising
 edge of the synchronized start and re-arms only after it has seen start low.
