@@ -1591,7 +1591,9 @@ module hacc_tb;
     tap_reset_by_tms();
 
     // rst_n at each clk cycle around the start update, which falls 8 or 9 clk edges after
-    // the TCK edge that enters Update-DR
+    // the TCK edge that enters Update-DR. Whether the start lands in the reset or in a run
+    // that the reset stops, it is high as the reset ends and must be refused (Interface,
+    // Resets and Test access port).
     for (int offset = 2; offset <= 16; offset++) begin
       longint unsigned released;
       mbist_start(1'b1, 1'b1);
@@ -1608,8 +1610,8 @@ module hacc_tb;
       hold_ready(150);
       small_query(4);
       mbist_status(status);
-      if (status != 8'h00)
-        fail($sformatf("offset %0d: MBIST_STATUS %h after rst_n with start held high", offset, status));
+      if (status != 8'h81)
+        fail($sformatf("offset %0d: MBIST_STATUS %h after rst_n with start held high, expected 81", offset, status));
       mbist_start(1'b0);
     end
 
@@ -1774,7 +1776,8 @@ module hacc_tb;
     wait_ready(600, waited);
     small_query(8);
 
-    // rst_n alone in mid-run, with start held high across it
+    // rst_n alone in mid-run, with start held high across it: no new run,
+    // and the start is refused (Interface, Resets)
     mbist_start(1'b1);
     repeat (1000) @(posedge clk);
     reset_clk_domain(8);
@@ -1782,8 +1785,8 @@ module hacc_tb;
     hold_ready(200);
     small_query(8);
     mbist_status(status);
-    if (status != 8'h00)
-      fail($sformatf("MBIST_STATUS %h after rst_n in mid-run", status));
+    if (status != 8'h81)
+      fail($sformatf("MBIST_STATUS %h after rst_n in mid-run, expected 81", status));
     mbist_start(1'b0);
     mbist_start(1'b1);
     mbist_wait_done(status, seen_tck, 0, ready_seen);
