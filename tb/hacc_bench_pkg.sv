@@ -118,6 +118,12 @@ package hacc_bench_pkg;
     return value;
   endfunction
 
+  // MBIST done probe. Where it is compiled in, it sets done_probe_on and
+  // counts the clk edges from each release of rst_n to the first rise of
+  // the sequencer's done after it (-1 until done rises).
+  bit done_probe_on = 1'b0;
+  int done_after_release = -1;
+
   // Bank notes for the read-rule check. Every register-file model adds its
   // slice and bank once at start, and while bank_notes_on is set it notes
   // each read and write here, where the check takes them once a cycle. The

@@ -579,9 +579,7 @@ module hacc_tb;
   endtask
 
   // resets
-  task automatic reset_clk_domain(int cycles = 8);
-    @(negedge clk);
-    rst_n = 1'b0;
+  function automatic void forget_traffic();
     model.reset();
     candidates.delete();
     beat_had_empty = 1'b0;
@@ -589,7 +587,29 @@ module hacc_tb;
     query_full_beats = 0;
     pending.delete();
     flush_request = 1'b1;
+  endfunction
+
+  task automatic reset_clk_domain(int cycles = 8);
+    @(negedge clk);
+    rst_n = 1'b0;
+    forget_traffic();
     repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // rst_n low from the last falling clk edge up to fall_ns from now, and
+  // high again at release_ns from now, at any phase. The fall keeps to a
+  // falling edge, where it cannot race the rising edges at which the bench
+  // checks post_ready. fall_ns must be at least a clk period.
+  task automatic reset_at(real fall_ns, real release_ns, output real fell_at);
+    real called_at;
+    called_at = $realtime;
+    #(fall_ns - period_ns);
+    @(negedge clk);
+    rst_n = 1'b0;
+    fell_at = $realtime;
+    forget_traffic();
+    #(called_at + release_ns - $realtime);
     rst_n = 1'b1;
   endtask
 
@@ -697,6 +717,32 @@ module hacc_tb;
     tap_select(IR_MBIST_STATUS);
     tap_dr(8, '0, captured);
     status = captured[7:0];
+  endtask
+
+  function automatic bit status_in(logic [7:0] status, logic [7:0] list[$]);
+    foreach (list[i])
+      if (status == list[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Reads the whole of MBIST_STATUS until it shows wanted, at most polls
+  // times. Every read before that must be one of passing.
+  task automatic mbist_poll_for(logic [7:0] wanted, int polls, logic [7:0] passing[$], string what,
+                                output int reads);
+    logic [63:0] captured;
+    tap_select(IR_MBIST_STATUS);
+    captured = '0;
+    for (reads = 1; reads <= polls && !tap_abort; reads++) begin
+      tap_dr(8, '0, captured);
+      if (captured[7:0] == wanted)
+        return;
+      if (!status_in(captured[7:0], passing)) begin
+        fail($sformatf("%s: MBIST_STATUS %h while waiting for %h", what, captured[7:0], wanted));
+        return;
+      end
+    end
+    fail($sformatf("%s: MBIST_STATUS still %h after %0d reads, expected %h", what, captured[7:0], polls, wanted));
   endtask
 
   // Polls done with MBIST_STATUS selected, five TCK a poll, then reads the
@@ -1717,6 +1763,105 @@ module hacc_tb;
     wait_ready(600, waited);
   endtask
 
+  // Interface, Resets: rst_n alone stops a run, and the start held high
+  // across it starts no new one but is refused once the reset ends.
+  task automatic mbist_reset_in_run(int into_run, int length);
+    logic [7:0] status;
+    longint unsigned asked;
+    longint unsigned started;
+    int reads;
+    int waited;
+    string what;
+
+    what = $sformatf("rst_n for %0d cycles, %0d cycles into a run", length, into_run);
+    asked = hacc_bench_pkg::cycle;
+    mbist_start(1'b1);
+    while (ready_fall_cycle <= asked) begin
+      @(posedge clk);
+      if (hacc_bench_pkg::cycle > asked + 2000) begin
+        fail("post_ready never fell for the MBIST run");
+        finish_run();
+      end
+    end
+    started = ready_fall_cycle;
+    while (hacc_bench_pkg::cycle < started + longint'(into_run))
+      @(posedge clk);
+    if (post_ready)
+      fail($sformatf("%s: post_ready high before the reset, so the run had ended", what));
+
+    reset_clk_domain(length);
+    wait_ready(400, waited);
+    hold_ready(200);
+    mbist_poll_for(8'h81, 1, '{8'h00}, what, reads);
+    mbist_start(1'b0);
+    mbist_status(status);
+    if (status != 8'h00)
+      fail($sformatf("%s: MBIST_STATUS %h after start was cleared", what, status));
+  endtask
+
+  // Interface, Resets and Test access port: a start set while rst_n is low,
+  // or as it rises, runs nothing and is refused once the reset ends. One set
+  // while the slices clear after the reset is refused too, since the block
+  // is not idle yet, and one set after the clear runs. lead is the time in
+  // clk cycles from the start update to the release of rst_n, negative when
+  // the update comes later, and the reset lasts 80 cycles.
+  task automatic mbist_start_across_reset(real lead, logic [7:0] expected);
+    bit out;
+    bit ready_at_update;
+    real release_ns;
+    real fell_at;
+    int pauses;
+    int reads;
+    int waited;
+    string what;
+
+    what = $sformatf("start updated %0.2f cycles ahead of the release of rst_n", lead);
+    tap_select(IR_MBIST_CTRL);
+
+    // 1 shifted in and held in Pause-DR
+    tap_moves("100");
+    tap_step(1'b1, 1'b1, out);
+    tap_step(1'b0, 1'b0, out);
+
+    // The start bit rises on the falling TCK edge in Update-DR, 20 ns times
+    // pauses + 3 after the edge below, and rst_n falls about 80 cycles before
+    // its release. Enough pauses keep the fall a cycle or more after that edge.
+    release_ns = 0.0;
+    pauses = -1;
+    while (release_ns - 80.0 * period_ns < 2.0 * period_ns) begin
+      pauses++;
+      release_ns = 20.0 * (pauses + 3) + period_ns * lead;
+    end
+    @(negedge tck);
+    fork
+      begin
+        repeat (pauses) tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        @(negedge tck);
+        ready_at_update = post_ready;
+        tms = 1'b0;
+        @(posedge tck);
+      end
+      reset_at(release_ns - 80.0 * period_ns, release_ns, fell_at);
+    join
+
+    if (expected == 8'h01 && !ready_at_update)
+      fail($sformatf("%s: post_ready low at the update, so the start did not follow the clear", what));
+    if (expected == 8'h81 && lead < 0.0 && ready_at_update)
+      fail($sformatf("%s: post_ready high at the update, so the start did not fall in the clear", what));
+
+    if (expected == 8'h81) begin
+      mbist_poll_for(8'h81, 4, '{8'h00}, what, reads);
+      wait_ready(400, waited);
+      hold_ready(40);
+    end else begin
+      mbist_poll_for(8'h01, 30, '{8'h00}, what, reads);
+    end
+    mbist_start(1'b0);
+    wait_ready(600, waited);
+  endtask
+
   task automatic test_mbist();
     logic [7:0] status;
     longint unsigned seen_tck;
@@ -1794,6 +1939,35 @@ module hacc_tb;
       fail($sformatf("MBIST_STATUS %h on the run after rst_n", status));
     mbist_start(1'b0);
     wait_ready(600, waited);
+
+    // rst_n early, midway and late in a run, short and long
+    mbist_reset_in_run(100, 8);
+    mbist_reset_in_run(100, 48);
+    mbist_reset_in_run(1200, 24);
+    mbist_reset_in_run(2300, 8);
+    mbist_reset_in_run(2300, 48);
+    small_query(6);
+
+    // start set 40 cycles before rst_n ends, then cleared and set again
+    mbist_start_across_reset(40.0, 8'h81);
+    if (hacc_bench_pkg::done_probe_on && hacc_bench_pkg::done_after_release >= 0)
+      $display("FIGURE mbist_reset_refusal_cycles %0d", hacc_bench_pkg::done_after_release);
+    mbist_start(1'b1);
+    mbist_wait_done(status, seen_tck, 0, ready_seen);
+    if (status != 8'h01)
+      fail($sformatf("MBIST_STATUS %h on the run after a start refused at reset", status));
+    mbist_start(1'b0);
+    wait_ready(600, waited);
+
+    // start update swept across the release in quarter cycles, then into
+    // the clear and past it
+    for (int quarter = 20; quarter >= -20; quarter--)
+      mbist_start_across_reset(quarter / 4.0, 8'h81);
+    mbist_start_across_reset(-20.0, 8'h81);
+    mbist_start_across_reset(-60.0, 8'h81);
+    mbist_start_across_reset(-100.0, 8'h81);
+    mbist_start_across_reset(-200.0, 8'h01);
+    small_query(6);
 
     // a start in mid-query is refused and changes nothing
     repeat (20)
