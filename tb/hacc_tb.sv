@@ -2047,45 +2047,164 @@ module hacc_tb;
       fail($sformatf("shifted %h out for %h after loading the captured instruction", data[11:0], bypass_in[11:0]));
   endtask
 
-  // Capture-DR loads MBIST_STATUS on the TCK edge that leaves it. rst_n
-  // clears the done of a refused start a given number of TCK edges before
-  // that one. The change passes the two-flop synchronizer on the second
-  // edge, so done must read 0 when it was cleared two or more edges ahead
-  // and still 1 when only one edge ahead. Only bit 0 is compared, because
-  // the reset also clears refused at once.
-  task automatic tap_capture_edge();
+  // TCK cycles from Update-DR of the scan that sets the start bit to the
+  // first Capture-DR of MBIST_STATUS whose value has done, for a start
+  // refused in mid-query. The polls are the shortest DR scans that shift
+  // bit 0 out, five cycles apart, so 0 to 4 cycles in Run-Test/Idle ahead of
+  // the first one move them over every phase.
+  task automatic tap_refusal_figure();
     logic [31:0] ids[$];
     logic [63:0] captured;
-    int waited;
+    longint unsigned update_tck;
+    longint unsigned capture_tck;
+    int shortest;
+    int polls;
+    bit done;
+    bit out;
 
-    for (int ahead = 1; ahead <= 3; ahead++) begin
+    shortest = -1;
+    for (int idle = 0; idle < 5; idle++) begin
       ids.delete();
       repeat (4)
         ids.push_back(fresh_id());
       post_each(ids);
       settle();
-      mbist_start(1'b1);
-      tap_select(IR_MBIST_STATUS);
+      mbist_start(1'b1, 1'b1);
+      update_tck = tck_cycles;
+
+      // MBIST_STATUS loaded straight from Update-DR
+      tap_moves("1100");
+      for (int i = 0; i < 4; i++)
+        tap_step(i == 3, IR_MBIST_STATUS[i], out);
+      tap_step(1'b1, 1'b0, out);
+      repeat (idle)
+        tap_step(1'b0, 1'b0, out);
+      tap_moves("10");
+
+      done = 1'b0;
+      for (polls = 0; polls < 20 && !done; polls++) begin
+        capture_tck = tck_cycles;
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, done);
+        tap_step(1'b1, 1'b0, out);
+        if (!done)
+          tap_moves("10");
+      end
+      tap_step(1'b0, 1'b0, out);
+      if (!done)
+        fail($sformatf("start in mid-query: done not read in %0d polls", polls));
+      else if (shortest < 0 || int'(capture_tck - update_tck) < shortest)
+        shortest = int'(capture_tck - update_tck);
+
       tap_dr(8, '0, captured);
       if (captured[7:0] != 8'h81)
         fail($sformatf("MBIST_STATUS %h for a start in mid-query, expected 81", captured[7:0]));
-
-      fork
-        begin
-          tap_idle(1);
-          tap_dr(8, '0, captured);
-        end
-        begin
-          repeat (4 - ahead) @(negedge tck);
-          reset_clk_domain(8);
-        end
-      join
-      if (captured[0] != (ahead < 2))
-        fail($sformatf("done captured as %b with rst_n %0d TCK edges ahead of Capture-DR's edge", captured[0], ahead));
-
+      end_query();
       mbist_start(1'b0);
+
+      // no later phase can see done sooner
+      if (done && polls == 1)
+        break;
+    end
+    $display("FIGURE mbist_refused_done_tck %0d", shortest);
+  endtask
+
+  // Interface, Test access port: fail and refused are read only once done
+  // reads 1, so a status that shows done must carry the result of its own
+  // start. rst_n alone falls ahead_ns before the TCK edge that leaves
+  // Capture-DR and clears the sequencer's result around the capture, which
+  // must read that result or 00. With the start still high the reset turns
+  // the result into a refusal (Interface, Resets), which stands until the
+  // start is cleared.
+  task automatic tap_capture_reset(logic [7:0] result, real ahead_ns, int length);
+    logic [31:0] ids[$];
+    logic [63:0] captured;
+    logic [7:0] status;
+    longint unsigned seen_tck;
+    longint unsigned ready_seen;
+    real capture_at;
+    real fell_at;
+    int reads;
+    int waited;
+    string what;
+
+    what = $sformatf("status %h ahead of a reset", result);
+
+    // a refusal in mid-query, or a run that fails in slice 2
+    if (result == 8'h81) begin
+      repeat (4)
+        ids.push_back(fresh_id());
+      post_each(ids);
+      settle();
+      mbist_start(1'b1);
+      mbist_poll_for(8'h81, 4, '{8'h00}, what, reads);
+    end else begin
+      hacc_bench_pkg::fault_where = "slice2";
+      hacc_bench_pkg::fault_addr = 127;
+      hacc_bench_pkg::fault_bit = 37;
+      hacc_bench_pkg::fault_value = 1'b1;
+      hacc_bench_pkg::fault_on = 1'b1;
+      mbist_start(1'b1);
+      mbist_wait_done(status, seen_tck, 0, ready_seen);
+      hacc_bench_pkg::fault_on = 1'b0;
+      if (status != result)
+        fail($sformatf("%s: MBIST_STATUS %h before the reset", what, status));
       wait_ready(600, waited);
     end
+
+    // Select-DR, Capture-DR and Shift-DR on the TCK edges 30, 50 and 70 ns
+    // after this one
+    @(negedge tck);
+    capture_at = $realtime + 70.0;
+    fork
+      tap_dr(8, '0, captured);
+      reset_at(70.0 - ahead_ns, 70.0 - ahead_ns + period_ns * length, fell_at);
+    join
+    what = $sformatf("status %h, rst_n %0.2f ns ahead of Capture-DR's edge for %0d cycles", result,
+                     capture_at - fell_at, length);
+    if (captured[7:0] != result && captured[7:0] != 8'h00)
+      fail($sformatf("%s: captured %h, expected %h or 00", what, captured[7:0], result));
+
+    mbist_poll_for(8'h81, 4, '{8'h00}, what, reads);
+    wait_ready(600, waited);
+    hold_ready(40);
+    mbist_status(status);
+    if (status != 8'h81)
+      fail($sformatf("%s: MBIST_STATUS %h after the clear, expected 81 until start is cleared", what, status));
+    mbist_start(1'b0);
+    mbist_status(status);
+    if (status != 8'h00)
+      fail($sformatf("%s: MBIST_STATUS %h after start was cleared", what, status));
+  endtask
+
+  // Interface, Test access port and Resets: after a clean run with the start
+  // still high, 8 cycles of rst_n turn the result into a refusal. Done is
+  // low only briefly, and the TAP must still see it fall, or the old 01
+  // stands. Reads in between show the run's 01 or 00.
+  task automatic tap_short_reset_after_run(int phase);
+    logic [7:0] status;
+    longint unsigned seen_tck;
+    longint unsigned ready_seen;
+    int reads;
+    int waited;
+    string what;
+
+    what = $sformatf("rst_n for 8 cycles after a clean run, %0d cycles after a falling TCK edge", phase);
+    mbist_start(1'b1);
+    mbist_wait_done(status, seen_tck, 0, ready_seen);
+    if (status != 8'h01)
+      fail($sformatf("%s: MBIST_STATUS %h after the run", what, status));
+    wait_ready(600, waited);
+
+    @(negedge tck);
+    repeat (phase) @(negedge clk);
+    reset_clk_domain(8);
+    mbist_poll_for(8'h81, 4, '{8'h01, 8'h00}, what, reads);
+    wait_ready(600, waited);
+    mbist_start(1'b0);
+    mbist_status(status);
+    if (status != 8'h00)
+      fail($sformatf("%s: MBIST_STATUS %h after start was cleared", what, status));
   endtask
 
   task automatic test_tap();
@@ -2141,7 +2260,17 @@ module hacc_tb;
     tap_abort = 1'b0;
     tap_check_idcode("after trst_n in an instruction scan");
 
-    tap_capture_edge();
+    tap_refusal_figure();
+
+    // rst_n around the capture of a refusal and of a failing run's result
+    for (int step = 0; step < 20; step++)
+      tap_capture_reset(8'h81, 1.0 + 3.0 * step, 8 + 16 * (step % 3));
+    for (int step = 0; step < 12; step++)
+      tap_capture_reset(8'h13, 1.0 + 5.0 * step, 8 + 16 * (step % 3));
+
+    // short rst_n after clean runs, at four phases of TCK
+    for (int phase = 0; phase < 16; phase += 5)
+      tap_short_reset_after_run(phase);
     small_query(6);
   endtask
 
