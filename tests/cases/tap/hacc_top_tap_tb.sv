@@ -170,6 +170,45 @@ module hacc_top_tap_tb;
     wait_ready({"after ", name});
   endtask
 
+  // Interface, Resets: rst_n alone stops a run, and the start bit held high
+  // across it starts no new one but is refused once the reset ends. Returns
+  // the status, read until done or for at most eight reads.
+  task automatic mbist_reset_in_run(output logic [7:0] status, output int polls);
+    logic [3:0]  ir;
+    logic [63:0] out;
+
+    scan_ir(IR_MBIST_CTRL, ir);
+    scan_dr(1, 64'h1, out);
+    repeat (1000) @(negedge clk);
+    check(post_ready === 1'b0, "MBIST running ahead of rst_n");
+    rst_n = 1'b0;
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready("after rst_n in a run");
+
+    ready_low = 0;
+    watch_ready = 1'b1;
+    scan_ir(IR_MBIST_STATUS, ir);
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 8);
+    repeat (200) @(negedge clk);
+    watch_ready = 1'b0;
+    $display("hacc_top tap rst_n in a run: MBIST_STATUS %b after %0d reads, post_ready low %0d clk cycles",
+             status, polls, ready_low);
+    check(ready_low == 0, $sformatf("no run after rst_n with the start high (post_ready low %0d cycles)", ready_low));
+
+    scan_ir(IR_MBIST_CTRL, ir);
+    scan_dr(1, 64'h0, out);
+    scan_ir(IR_MBIST_STATUS, ir);
+    moves("0000");
+    read_status(out[7:0]);
+    check(out[7:0] === 8'h00, $sformatf("status cleared after the refusal (%b)", out[7:0]));
+    wait_ready("after the refusal");
+  endtask
+
   initial begin
     logic [3:0]  ir;
     logic [63:0] out;
@@ -234,6 +273,15 @@ module hacc_top_tap_tb;
       mbist_run("MBIST in a query", status, polls);
       check(status === 8'b1000_0001, $sformatf("MBIST refused in a query (%b)", status));
       check(ready_low < 100, $sformatf("refused MBIST held post_ready low %0d cycles", ready_low));
+
+      // a run stopped by rst_n alone, the start held high, once a first
+      // reset has ended the query above
+      rst_n = 1'b0;
+      repeat (8) @(negedge clk);
+      rst_n = 1'b1;
+      wait_ready("after rst_n in a query");
+      mbist_reset_in_run(status, polls);
+      check(status === 8'b1000_0001, $sformatf("MBIST refused after rst_n in a run (%b)", status));
     end
 
     if (errors > 0)
