@@ -579,9 +579,7 @@ module hacc_tb;
   endtask
 
   // resets
-  task automatic reset_clk_domain(int cycles = 8);
-    @(negedge clk);
-    rst_n = 1'b0;
+  function automatic void forget_traffic();
     model.reset();
     candidates.delete();
     beat_had_empty = 1'b0;
@@ -589,7 +587,29 @@ module hacc_tb;
     query_full_beats = 0;
     pending.delete();
     flush_request = 1'b1;
+  endfunction
+
+  task automatic reset_clk_domain(int cycles = 8);
+    @(negedge clk);
+    rst_n = 1'b0;
+    forget_traffic();
     repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // rst_n low from the last falling clk edge up to fall_ns from now, and
+  // high again at release_ns from now, at any phase. The fall keeps to a
+  // falling edge, where it cannot race the rising edges at which the bench
+  // checks post_ready. fall_ns must be at least a clk period.
+  task automatic reset_at(real fall_ns, real release_ns, output real fell_at);
+    real called_at;
+    called_at = $realtime;
+    #(fall_ns - period_ns);
+    @(negedge clk);
+    rst_n = 1'b0;
+    fell_at = $realtime;
+    forget_traffic();
+    #(called_at + release_ns - $realtime);
     rst_n = 1'b1;
   endtask
 
@@ -697,6 +717,32 @@ module hacc_tb;
     tap_select(IR_MBIST_STATUS);
     tap_dr(8, '0, captured);
     status = captured[7:0];
+  endtask
+
+  function automatic bit status_in(logic [7:0] status, logic [7:0] list[$]);
+    foreach (list[i])
+      if (status == list[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Reads the whole of MBIST_STATUS until it shows wanted, at most polls
+  // times. Every read before that must be one of passing.
+  task automatic mbist_poll_for(logic [7:0] wanted, int polls, logic [7:0] passing[$], string what,
+                                output int reads);
+    logic [63:0] captured;
+    tap_select(IR_MBIST_STATUS);
+    captured = '0;
+    for (reads = 1; reads <= polls && !tap_abort; reads++) begin
+      tap_dr(8, '0, captured);
+      if (captured[7:0] == wanted)
+        return;
+      if (!status_in(captured[7:0], passing)) begin
+        fail($sformatf("%s: MBIST_STATUS %h while waiting for %h", what, captured[7:0], wanted));
+        return;
+      end
+    end
+    fail($sformatf("%s: MBIST_STATUS still %h after %0d reads, expected %h", what, captured[7:0], polls, wanted));
   endtask
 
   // Polls done with MBIST_STATUS selected, five TCK a poll, then reads the
@@ -1591,7 +1637,9 @@ module hacc_tb;
     tap_reset_by_tms();
 
     // rst_n at each clk cycle around the start update, which falls 8 or 9 clk edges after
-    // the TCK edge that enters Update-DR
+    // the TCK edge that enters Update-DR. Whether the start lands in the reset or in a run
+    // that the reset stops, it is high as the reset ends and must be refused (Interface,
+    // Resets and Test access port).
     for (int offset = 2; offset <= 16; offset++) begin
       longint unsigned released;
       mbist_start(1'b1, 1'b1);
@@ -1608,8 +1656,8 @@ module hacc_tb;
       hold_ready(150);
       small_query(4);
       mbist_status(status);
-      if (status != 8'h00)
-        fail($sformatf("offset %0d: MBIST_STATUS %h after rst_n with start held high", offset, status));
+      if (status != 8'h81)
+        fail($sformatf("offset %0d: MBIST_STATUS %h after rst_n with start held high, expected 81", offset, status));
       mbist_start(1'b0);
     end
 
@@ -1715,6 +1763,105 @@ module hacc_tb;
     wait_ready(600, waited);
   endtask
 
+  // Interface, Resets: rst_n alone stops a run, and the start held high
+  // across it starts no new one but is refused once the reset ends.
+  task automatic mbist_reset_in_run(int into_run, int length);
+    logic [7:0] status;
+    longint unsigned asked;
+    longint unsigned started;
+    int reads;
+    int waited;
+    string what;
+
+    what = $sformatf("rst_n for %0d cycles, %0d cycles into a run", length, into_run);
+    asked = hacc_bench_pkg::cycle;
+    mbist_start(1'b1);
+    while (ready_fall_cycle <= asked) begin
+      @(posedge clk);
+      if (hacc_bench_pkg::cycle > asked + 2000) begin
+        fail("post_ready never fell for the MBIST run");
+        finish_run();
+      end
+    end
+    started = ready_fall_cycle;
+    while (hacc_bench_pkg::cycle < started + longint'(into_run))
+      @(posedge clk);
+    if (post_ready)
+      fail($sformatf("%s: post_ready high before the reset, so the run had ended", what));
+
+    reset_clk_domain(length);
+    wait_ready(400, waited);
+    hold_ready(200);
+    mbist_poll_for(8'h81, 1, '{8'h00}, what, reads);
+    mbist_start(1'b0);
+    mbist_status(status);
+    if (status != 8'h00)
+      fail($sformatf("%s: MBIST_STATUS %h after start was cleared", what, status));
+  endtask
+
+  // Interface, Resets and Test access port: a start set while rst_n is low,
+  // or as it rises, runs nothing and is refused once the reset ends. One set
+  // while the slices clear after the reset is refused too, since the block
+  // is not idle yet, and one set after the clear runs. lead is the time in
+  // clk cycles from the start update to the release of rst_n, negative when
+  // the update comes later, and the reset lasts 80 cycles.
+  task automatic mbist_start_across_reset(real lead, logic [7:0] expected);
+    bit out;
+    bit ready_at_update;
+    real release_ns;
+    real fell_at;
+    int pauses;
+    int reads;
+    int waited;
+    string what;
+
+    what = $sformatf("start updated %0.2f cycles ahead of the release of rst_n", lead);
+    tap_select(IR_MBIST_CTRL);
+
+    // 1 shifted in and held in Pause-DR
+    tap_moves("100");
+    tap_step(1'b1, 1'b1, out);
+    tap_step(1'b0, 1'b0, out);
+
+    // The start bit rises on the falling TCK edge in Update-DR, 20 ns times
+    // pauses + 3 after the edge below, and rst_n falls about 80 cycles before
+    // its release. Enough pauses keep the fall a cycle or more after that edge.
+    release_ns = 0.0;
+    pauses = -1;
+    while (release_ns - 80.0 * period_ns < 2.0 * period_ns) begin
+      pauses++;
+      release_ns = 20.0 * (pauses + 3) + period_ns * lead;
+    end
+    @(negedge tck);
+    fork
+      begin
+        repeat (pauses) tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        @(negedge tck);
+        ready_at_update = post_ready;
+        tms = 1'b0;
+        @(posedge tck);
+      end
+      reset_at(release_ns - 80.0 * period_ns, release_ns, fell_at);
+    join
+
+    if (expected == 8'h01 && !ready_at_update)
+      fail($sformatf("%s: post_ready low at the update, so the start did not follow the clear", what));
+    if (expected == 8'h81 && lead < 0.0 && ready_at_update)
+      fail($sformatf("%s: post_ready high at the update, so the start did not fall in the clear", what));
+
+    if (expected == 8'h81) begin
+      mbist_poll_for(8'h81, 4, '{8'h00}, what, reads);
+      wait_ready(400, waited);
+      hold_ready(40);
+    end else begin
+      mbist_poll_for(8'h01, 30, '{8'h00}, what, reads);
+    end
+    mbist_start(1'b0);
+    wait_ready(600, waited);
+  endtask
+
   task automatic test_mbist();
     logic [7:0] status;
     longint unsigned seen_tck;
@@ -1774,7 +1921,8 @@ module hacc_tb;
     wait_ready(600, waited);
     small_query(8);
 
-    // rst_n alone in mid-run, with start held high across it
+    // rst_n alone in mid-run, with start held high across it: no new run,
+    // and the start is refused (Interface, Resets)
     mbist_start(1'b1);
     repeat (1000) @(posedge clk);
     reset_clk_domain(8);
@@ -1782,8 +1930,8 @@ module hacc_tb;
     hold_ready(200);
     small_query(8);
     mbist_status(status);
-    if (status != 8'h00)
-      fail($sformatf("MBIST_STATUS %h after rst_n in mid-run", status));
+    if (status != 8'h81)
+      fail($sformatf("MBIST_STATUS %h after rst_n in mid-run, expected 81", status));
     mbist_start(1'b0);
     mbist_start(1'b1);
     mbist_wait_done(status, seen_tck, 0, ready_seen);
@@ -1791,6 +1939,35 @@ module hacc_tb;
       fail($sformatf("MBIST_STATUS %h on the run after rst_n", status));
     mbist_start(1'b0);
     wait_ready(600, waited);
+
+    // rst_n early, midway and late in a run, short and long
+    mbist_reset_in_run(100, 8);
+    mbist_reset_in_run(100, 48);
+    mbist_reset_in_run(1200, 24);
+    mbist_reset_in_run(2300, 8);
+    mbist_reset_in_run(2300, 48);
+    small_query(6);
+
+    // start set 40 cycles before rst_n ends, then cleared and set again
+    mbist_start_across_reset(40.0, 8'h81);
+    if (hacc_bench_pkg::done_probe_on && hacc_bench_pkg::done_after_release >= 0)
+      $display("FIGURE mbist_reset_refusal_cycles %0d", hacc_bench_pkg::done_after_release);
+    mbist_start(1'b1);
+    mbist_wait_done(status, seen_tck, 0, ready_seen);
+    if (status != 8'h01)
+      fail($sformatf("MBIST_STATUS %h on the run after a start refused at reset", status));
+    mbist_start(1'b0);
+    wait_ready(600, waited);
+
+    // start update swept across the release in quarter cycles, then into
+    // the clear and past it
+    for (int quarter = 20; quarter >= -20; quarter--)
+      mbist_start_across_reset(quarter / 4.0, 8'h81);
+    mbist_start_across_reset(-20.0, 8'h81);
+    mbist_start_across_reset(-60.0, 8'h81);
+    mbist_start_across_reset(-100.0, 8'h81);
+    mbist_start_across_reset(-200.0, 8'h01);
+    small_query(6);
 
     // a start in mid-query is refused and changes nothing
     repeat (20)
@@ -1870,45 +2047,164 @@ module hacc_tb;
       fail($sformatf("shifted %h out for %h after loading the captured instruction", data[11:0], bypass_in[11:0]));
   endtask
 
-  // Capture-DR loads MBIST_STATUS on the TCK edge that leaves it. rst_n
-  // clears the done of a refused start a given number of TCK edges before
-  // that one. The change passes the two-flop synchronizer on the second
-  // edge, so done must read 0 when it was cleared two or more edges ahead
-  // and still 1 when only one edge ahead. Only bit 0 is compared, because
-  // the reset also clears refused at once.
-  task automatic tap_capture_edge();
+  // TCK cycles from Update-DR of the scan that sets the start bit to the
+  // first Capture-DR of MBIST_STATUS whose value has done, for a start
+  // refused in mid-query. The polls are the shortest DR scans that shift
+  // bit 0 out, five cycles apart, so 0 to 4 cycles in Run-Test/Idle ahead of
+  // the first one move them over every phase.
+  task automatic tap_refusal_figure();
     logic [31:0] ids[$];
     logic [63:0] captured;
-    int waited;
+    longint unsigned update_tck;
+    longint unsigned capture_tck;
+    int shortest;
+    int polls;
+    bit done;
+    bit out;
 
-    for (int ahead = 1; ahead <= 3; ahead++) begin
+    shortest = -1;
+    for (int idle = 0; idle < 5; idle++) begin
       ids.delete();
       repeat (4)
         ids.push_back(fresh_id());
       post_each(ids);
       settle();
-      mbist_start(1'b1);
-      tap_select(IR_MBIST_STATUS);
+      mbist_start(1'b1, 1'b1);
+      update_tck = tck_cycles;
+
+      // MBIST_STATUS loaded straight from Update-DR
+      tap_moves("1100");
+      for (int i = 0; i < 4; i++)
+        tap_step(i == 3, IR_MBIST_STATUS[i], out);
+      tap_step(1'b1, 1'b0, out);
+      repeat (idle)
+        tap_step(1'b0, 1'b0, out);
+      tap_moves("10");
+
+      done = 1'b0;
+      for (polls = 0; polls < 20 && !done; polls++) begin
+        capture_tck = tck_cycles;
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, done);
+        tap_step(1'b1, 1'b0, out);
+        if (!done)
+          tap_moves("10");
+      end
+      tap_step(1'b0, 1'b0, out);
+      if (!done)
+        fail($sformatf("start in mid-query: done not read in %0d polls", polls));
+      else if (shortest < 0 || int'(capture_tck - update_tck) < shortest)
+        shortest = int'(capture_tck - update_tck);
+
       tap_dr(8, '0, captured);
       if (captured[7:0] != 8'h81)
         fail($sformatf("MBIST_STATUS %h for a start in mid-query, expected 81", captured[7:0]));
-
-      fork
-        begin
-          tap_idle(1);
-          tap_dr(8, '0, captured);
-        end
-        begin
-          repeat (4 - ahead) @(negedge tck);
-          reset_clk_domain(8);
-        end
-      join
-      if (captured[0] != (ahead < 2))
-        fail($sformatf("done captured as %b with rst_n %0d TCK edges ahead of Capture-DR's edge", captured[0], ahead));
-
+      end_query();
       mbist_start(1'b0);
+
+      // no later phase can see done sooner
+      if (done && polls == 1)
+        break;
+    end
+    $display("FIGURE mbist_refused_done_tck %0d", shortest);
+  endtask
+
+  // Interface, Test access port: fail and refused are read only once done
+  // reads 1, so a status that shows done must carry the result of its own
+  // start. rst_n alone falls ahead_ns before the TCK edge that leaves
+  // Capture-DR and clears the sequencer's result around the capture, which
+  // must read that result or 00. With the start still high the reset turns
+  // the result into a refusal (Interface, Resets), which stands until the
+  // start is cleared.
+  task automatic tap_capture_reset(logic [7:0] result, real ahead_ns, int length);
+    logic [31:0] ids[$];
+    logic [63:0] captured;
+    logic [7:0] status;
+    longint unsigned seen_tck;
+    longint unsigned ready_seen;
+    real capture_at;
+    real fell_at;
+    int reads;
+    int waited;
+    string what;
+
+    what = $sformatf("status %h ahead of a reset", result);
+
+    // a refusal in mid-query, or a run that fails in slice 2
+    if (result == 8'h81) begin
+      repeat (4)
+        ids.push_back(fresh_id());
+      post_each(ids);
+      settle();
+      mbist_start(1'b1);
+      mbist_poll_for(8'h81, 4, '{8'h00}, what, reads);
+    end else begin
+      hacc_bench_pkg::fault_where = "slice2";
+      hacc_bench_pkg::fault_addr = 127;
+      hacc_bench_pkg::fault_bit = 37;
+      hacc_bench_pkg::fault_value = 1'b1;
+      hacc_bench_pkg::fault_on = 1'b1;
+      mbist_start(1'b1);
+      mbist_wait_done(status, seen_tck, 0, ready_seen);
+      hacc_bench_pkg::fault_on = 1'b0;
+      if (status != result)
+        fail($sformatf("%s: MBIST_STATUS %h before the reset", what, status));
       wait_ready(600, waited);
     end
+
+    // Select-DR, Capture-DR and Shift-DR on the TCK edges 30, 50 and 70 ns
+    // after this one
+    @(negedge tck);
+    capture_at = $realtime + 70.0;
+    fork
+      tap_dr(8, '0, captured);
+      reset_at(70.0 - ahead_ns, 70.0 - ahead_ns + period_ns * length, fell_at);
+    join
+    what = $sformatf("status %h, rst_n %0.2f ns ahead of Capture-DR's edge for %0d cycles", result,
+                     capture_at - fell_at, length);
+    if (captured[7:0] != result && captured[7:0] != 8'h00)
+      fail($sformatf("%s: captured %h, expected %h or 00", what, captured[7:0], result));
+
+    mbist_poll_for(8'h81, 4, '{8'h00}, what, reads);
+    wait_ready(600, waited);
+    hold_ready(40);
+    mbist_status(status);
+    if (status != 8'h81)
+      fail($sformatf("%s: MBIST_STATUS %h after the clear, expected 81 until start is cleared", what, status));
+    mbist_start(1'b0);
+    mbist_status(status);
+    if (status != 8'h00)
+      fail($sformatf("%s: MBIST_STATUS %h after start was cleared", what, status));
+  endtask
+
+  // Interface, Test access port and Resets: after a clean run with the start
+  // still high, 8 cycles of rst_n turn the result into a refusal. Done is
+  // low only briefly, and the TAP must still see it fall, or the old 01
+  // stands. Reads in between show the run's 01 or 00.
+  task automatic tap_short_reset_after_run(int phase);
+    logic [7:0] status;
+    longint unsigned seen_tck;
+    longint unsigned ready_seen;
+    int reads;
+    int waited;
+    string what;
+
+    what = $sformatf("rst_n for 8 cycles after a clean run, %0d cycles after a falling TCK edge", phase);
+    mbist_start(1'b1);
+    mbist_wait_done(status, seen_tck, 0, ready_seen);
+    if (status != 8'h01)
+      fail($sformatf("%s: MBIST_STATUS %h after the run", what, status));
+    wait_ready(600, waited);
+
+    @(negedge tck);
+    repeat (phase) @(negedge clk);
+    reset_clk_domain(8);
+    mbist_poll_for(8'h81, 4, '{8'h01, 8'h00}, what, reads);
+    wait_ready(600, waited);
+    mbist_start(1'b0);
+    mbist_status(status);
+    if (status != 8'h00)
+      fail($sformatf("%s: MBIST_STATUS %h after start was cleared", what, status));
   endtask
 
   task automatic test_tap();
@@ -1964,7 +2260,17 @@ module hacc_tb;
     tap_abort = 1'b0;
     tap_check_idcode("after trst_n in an instruction scan");
 
-    tap_capture_edge();
+    tap_refusal_figure();
+
+    // rst_n around the capture of a refusal and of a failing run's result
+    for (int step = 0; step < 20; step++)
+      tap_capture_reset(8'h81, 1.0 + 3.0 * step, 8 + 16 * (step % 3));
+    for (int step = 0; step < 12; step++)
+      tap_capture_reset(8'h13, 1.0 + 5.0 * step, 8 + 16 * (step % 3));
+
+    // short rst_n after clean runs, at four phases of TCK
+    for (int phase = 0; phase < 16; phase += 5)
+      tap_short_reset_after_run(phase);
     small_query(6);
   endtask
 
