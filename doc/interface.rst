@@ -500,8 +500,11 @@ which means that
 - the clear that follows a reset has ended.
 
 Otherwise the start is refused: done and refused rise, fail stays 0, and
-nothing else changes. A start bit that is high when ``rst_n`` ends is refused
-in the same way. A run tests every macro with a March C- algorithm, at speed
+nothing else changes. Done of a refused start reads 1 in any Capture-DR of
+MBIST_STATUS that comes 6 or more ``tck`` cycles after the Update-DR that set
+the start bit (at 50 MHz), so the first status scan, whose instruction scan
+alone puts Capture-DR 11 cycles after that Update-DR, already shows it. A
+start bit that is high when ``rst_n`` ends is refused in the same way. A run tests every macro with a March C- algorithm, at speed
 on ``clk`` in functional mode, and done rises at the sequencer at most 2,575
 cycles after the start bit is set. While it runs ``post_ready`` is low. At its
 end, or when start falls before the end, the slices clear their tables and
