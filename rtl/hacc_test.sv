@@ -37,6 +37,7 @@ module hacc_test (
 
   logic [4:0] scan_phase;
   logic       tap_start;
+  logic       tap_seen;
   logic       mbist_done;
   logic [4:0] mbist_fail;
   logic       mbist_refused;
