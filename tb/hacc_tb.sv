@@ -2113,17 +2113,22 @@ module hacc_tb;
   // reads 1, so a status that shows done must carry the result of its own
   // start. rst_n alone falls ahead_ns before the TCK edge that leaves
   // Capture-DR and clears the sequencer's result around the capture, which
-  // must read that result or 00. With the start still high the reset turns
-  // the result into a refusal (Interface, Resets), which stands until the
-  // start is cleared.
-  task automatic tap_capture_reset(logic [7:0] result, real ahead_ns, int length);
+  // must read that result or 00. With exact set, the fall lies well inside a
+  // TCK cycle and only one of the two is right. With the start still high the
+  // reset turns the result into a refusal (Interface, Resets), which stands
+  // until the start is cleared.
+  task automatic tap_capture_reset(logic [7:0] result, real ahead_ns, int length, bit exact = 1'b0);
     logic [31:0] ids[$];
     logic [63:0] captured;
     logic [7:0] status;
+    logic [7:0] expected;
     longint unsigned seen_tck;
     longint unsigned ready_seen;
     real capture_at;
     real fell_at;
+    real lead;
+    int idle;
+    int capture_edge;
     int reads;
     int waited;
     string what;
@@ -2153,17 +2158,37 @@ module hacc_tb;
     end
 
     // Select-DR, Capture-DR and Shift-DR on the TCK edges 30, 50 and 70 ns
-    // after this one
+    // after this one. Leads past 60 ns take idle steps first, because the
+    // fall must come at least a clk period after reset_at is called.
+    idle = ahead_ns > 60.0 ? int'($ceil((ahead_ns - 60.0) / 20.0)) : 0;
+    lead = 70.0 + 20.0 * idle;
     @(negedge tck);
-    capture_at = $realtime + 70.0;
+    capture_at = $realtime + lead;
     fork
-      tap_dr(8, '0, captured);
-      reset_at(70.0 - ahead_ns, 70.0 - ahead_ns + period_ns * length, fell_at);
+      begin
+        tap_idle(idle);
+        tap_dr(8, '0, captured);
+      end
+      reset_at(lead - ahead_ns, lead - ahead_ns + period_ns * length, fell_at);
     join
     what = $sformatf("status %h, rst_n %0.2f ns ahead of Capture-DR's edge for %0d cycles", result,
                      capture_at - fell_at, length);
-    if (captured[7:0] != result && captured[7:0] != 8'h00)
+
+    // The reset clears done at the next clk edge and the synchronizer's
+    // first stage takes the low at the first TCK edge after the fall. The
+    // status keeps done until the newest of its three samples is low, which
+    // is after the third edge (Specification, Scan, MBIST and the TAP). A
+    // capture on edges 1 to 3 reads the result, and one on edge 4 or later
+    // reads 00.
+    capture_edge = int'($floor((capture_at - fell_at) / 20.0)) + 1;
+    expected = capture_edge <= 3 ? result : 8'h00;
+    if (exact) begin
+      if (captured[7:0] != expected)
+        fail($sformatf("%s: captured %h on the TCK edge %0d after the fall, expected %h", what, captured[7:0],
+                       capture_edge, expected));
+    end else if (captured[7:0] != result && captured[7:0] != 8'h00) begin
       fail($sformatf("%s: captured %h, expected %h or 00", what, captured[7:0], result));
+    end
 
     mbist_poll_for(8'h81, 4, '{8'h00}, what, reads);
     wait_ready(600, waited);
@@ -2267,6 +2292,12 @@ module hacc_tb;
       tap_capture_reset(8'h81, 1.0 + 3.0 * step, 8 + 16 * (step % 3));
     for (int step = 0; step < 12; step++)
       tap_capture_reset(8'h13, 1.0 + 5.0 * step, 8 + 16 * (step % 3));
+
+    // the same, mid-cycle on the third, fourth and fifth TCK edges after the fall
+    for (int step = 0; step < 3; step++) begin
+      tap_capture_reset(8'h81, 50.0 + 20.0 * step, 8 + 16 * step, 1'b1);
+      tap_capture_reset(8'h13, 50.0 + 20.0 * step, 8 + 16 * step, 1'b1);
+    end
 
     // short rst_n after clean runs, at four phases of TCK
     for (int phase = 0; phase < 16; phase += 5)
