@@ -1724,22 +1724,9 @@ module hacc_tb;
     wait_ready(600, waited);
   endtask
 
-  // A stuck-at-1 bit at one address, present only in a window of cycles from
-  // the start of the run (post_ready falling), so that only the reads in that
-  // window of the March C- sequence can find it.
-  task automatic mbist_window_run(string where, int address, int from, int to, logic [7:0] expected);
-    logic [7:0] status;
-    longint unsigned seen_tck;
-    longint unsigned ready_seen;
-    longint unsigned asked;
-    longint unsigned started;
-    int waited;
-
-    hacc_bench_pkg::fault_where = where;
-    hacc_bench_pkg::fault_addr = address;
-    hacc_bench_pkg::fault_bit = 9;
-    hacc_bench_pkg::fault_value = 1'b1;
-    asked = hacc_bench_pkg::cycle;
+  // sets the start bit and waits for the run to take post_ready low
+  task automatic mbist_start_run(output longint unsigned started);
+    longint unsigned asked = hacc_bench_pkg::cycle;
     mbist_start(1'b1);
     while (ready_fall_cycle <= asked) begin
       @(posedge clk);
@@ -1749,6 +1736,23 @@ module hacc_tb;
       end
     end
     started = ready_fall_cycle;
+  endtask
+
+  // A stuck-at-1 bit at one address, present only in a window of cycles from
+  // the start of the run (post_ready falling), so that only the reads in that
+  // window of the March C- sequence can find it.
+  task automatic mbist_window_run(string where, int address, int from, int to, logic [7:0] expected);
+    logic [7:0] status;
+    longint unsigned seen_tck;
+    longint unsigned ready_seen;
+    longint unsigned started;
+    int waited;
+
+    hacc_bench_pkg::fault_where = where;
+    hacc_bench_pkg::fault_addr = address;
+    hacc_bench_pkg::fault_bit = 9;
+    hacc_bench_pkg::fault_value = 1'b1;
+    mbist_start_run(started);
     while (hacc_bench_pkg::cycle < started + longint'(from))
       @(posedge clk);
     hacc_bench_pkg::fault_on = 1'b1;
@@ -1767,23 +1771,13 @@ module hacc_tb;
   // across it starts no new one but is refused once the reset ends.
   task automatic mbist_reset_in_run(int into_run, int length);
     logic [7:0] status;
-    longint unsigned asked;
     longint unsigned started;
     int reads;
     int waited;
     string what;
 
     what = $sformatf("rst_n for %0d cycles, %0d cycles into a run", length, into_run);
-    asked = hacc_bench_pkg::cycle;
-    mbist_start(1'b1);
-    while (ready_fall_cycle <= asked) begin
-      @(posedge clk);
-      if (hacc_bench_pkg::cycle > asked + 2000) begin
-        fail("post_ready never fell for the MBIST run");
-        finish_run();
-      end
-    end
-    started = ready_fall_cycle;
+    mbist_start_run(started);
     while (hacc_bench_pkg::cycle < started + longint'(into_run))
       @(posedge clk);
     if (post_ready)
