@@ -1693,12 +1693,7 @@ module hacc_tb;
     end
 
     // a full run still passes afterwards
-    mbist_start(1'b1);
-    mbist_wait_done(status, seen_tck, 0, ready_seen);
-    if (status != 8'h01)
-      fail($sformatf("MBIST_STATUS %h on the last run", status));
-    mbist_start(1'b0);
-    wait_ready(600, waited);
+    mbist_clean_run("on the last run");
     small_query(8);
   endtask
 
@@ -1721,6 +1716,20 @@ module hacc_tb;
     mbist_status(status);
     if (status != 8'h00)
       fail($sformatf("MBIST_STATUS %h after start was cleared", status));
+    wait_ready(600, waited);
+  endtask
+
+  // a run on clean macros, then the start cleared
+  task automatic mbist_clean_run(string when);
+    logic [7:0] status;
+    longint unsigned seen_tck;
+    longint unsigned ready_seen;
+    int waited;
+    mbist_start(1'b1);
+    mbist_wait_done(status, seen_tck, 0, ready_seen);
+    if (status != 8'h01)
+      fail($sformatf("MBIST_STATUS %h %s", status, when));
+    mbist_start(1'b0);
     wait_ready(600, waited);
   endtask
 
@@ -1946,12 +1955,7 @@ module hacc_tb;
     mbist_start_across_reset(40.0, 8'h81);
     if (hacc_bench_pkg::done_probe_on && hacc_bench_pkg::done_after_release >= 0)
       $display("FIGURE mbist_reset_refusal_cycles %0d", hacc_bench_pkg::done_after_release);
-    mbist_start(1'b1);
-    mbist_wait_done(status, seen_tck, 0, ready_seen);
-    if (status != 8'h01)
-      fail($sformatf("MBIST_STATUS %h on the run after a start refused at reset", status));
-    mbist_start(1'b0);
-    wait_ready(600, waited);
+    mbist_clean_run("on the run after a start refused at reset");
 
     // start update swept across the release in quarter cycles, then into
     // the clear and past it
