@@ -530,3 +530,78 @@ tap. The distance is bounded from below by the edge that writes each
 slice's line 127 back, since the bench cannot see the take: where the
 drain waits for the last slice the bound is the take itself (the tap
 cases), and elsewhere a beat loaded too early can go unseen.
+
+MBIST across rst_n
+------------------
+
+Two faults of the test controllers show only when ``rst_n`` alone is
+asserted while the TAP goes on working. A start bit that was high when the
+reset ended was neither run nor refused, so MBIST_STATUS read 8'h00 for as
+long as the host polled. A status read as ``rst_n`` fell could show done
+with fail and refused already cleared (8'h01, a pass), because the TAP took
+done through its synchronizer but fail and refused directly, and the reset
+clears all three on one ``clk`` edge. The sequencer now refuses such a start
+as the reset ends, the TAP takes fail and refused into its own registers on
+the first synchronized sample of done and shows done after two more, and
+done rises again only once the TAP has seen it low (Specification, Scan,
+MBIST and the TAP).
+
+Two checks of the bench encoded the first fault and now expect 8'h81: the
+run stopped by ``rst_n`` in test=mbist and every offset of
+test=crossing_resets. The case "Capture-DR's edge" above, which expected a
+done without refused, is replaced by the status-read case below. Each row
+was run in the simulator on the RTL before the mend (commit 1be82c8's
+RTL) and after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (run)
+     - Before the mend
+     - After
+   * - start held high across ``rst_n``, offsets 2 to 16 (crossing_resets)
+     - 00 at every offset
+     - 81
+   * - ``rst_n`` of 8 to 48 cycles, 100 to 2,300 cycles into a run, start
+       held high, five points (mbist)
+     - 00 at all five
+     - 81, and no new run
+   * - start updated 40 cycles before the end of an 80-cycle ``rst_n``
+       (mbist)
+     - 00
+     - 81; cleared and set again, the next run gives 01
+   * - the same update swept in quarter cycles from 5 before the release
+       to 5 after, then 20, 60, 100 and 200 cycles after (mbist)
+     - 00 up to 0.75 cycle after the release, refused from 1 cycle on
+     - 81 at every point, 01 at 200 cycles, after the clear
+   * - ``rst_n`` 2 to 58 ns ahead of the ``tck`` edge that leaves
+       Capture-DR of MBIST_STATUS, after a refused start (tap, 20 offsets)
+     - 01 up to 40.4 ns, 00 from 44 ns
+     - 81 at every offset
+   * - the same after a run failing in slice 2 (tap, 12 offsets)
+     - 01 up to 37.2 ns
+     - 13 at every offset
+   * - the start still high after that reset (tap)
+     - 00
+     - 81 until the start bit is cleared, then 00
+   * - 8 cycles of ``rst_n`` after a clean run, start high, four ``tck``
+       phases (tap)
+     - 00
+     - 81 at the first read
+   * - a run stopped by ``rst_n`` with the start held (netlist TAP bench,
+       run on the RTL)
+     - 00
+     - 81
+
+The last but one case was also run on a scratch copy of the mended RTL
+without the return of the TAP's sample of done, and failed at one phase
+("still 01 after 4 reads"): a done that falls for a few ``clk`` cycles can
+pass between two ``tck`` samples. In sign-off's bench (Verilator) test=mbist
+now takes 3.65 s and test=tap 3.71 s, and the twelve runs 13.6 s. The
+bench prints ``FIGURE mbist_refused_done_tck 11``, the ``tck`` cycles from
+the Update-DR of a refused start to the first Capture-DR of MBIST_STATUS
+after an instruction scan, which already holds done. A probe outside the
+bench's files, ``tests/cases/mbist/hacc_mbist_done_probe.sv``, gives 4
+``clk`` edges from the release of ``rst_n`` to done for a start held high.
+In this bench no status read ever came back 00 in the window where the
+status may be 00, so that branch of the check has not run.
