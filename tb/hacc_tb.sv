@@ -1872,6 +1872,18 @@ module hacc_tb;
     longint unsigned started;
     logic [31:0] ids[$];
     int waited;
+    int into_run[5] = '{100, 100, 1200, 2300, 2300};
+    int reset_length[5] = '{8, 48, 24, 8, 48};
+    real leads[$];
+    string fault_where[4] = '{"slice2", "spill", "slice", "spill"};
+    int fault_address[4] = '{127, 255, 77, 100};
+    int fault_bit[4] = '{37, 5, 50, 63};
+    logic [7:0] fault_status[4] = '{8'h13, 8'h43, 8'h3F, 8'h43};
+    string window_where[4] = '{"slice", "spill", "slice", "spill"};
+    int window_address[4] = '{0, 255, 1, 1};
+    int window_from[4] = '{0, 1100, 0, 0};
+    int window_to[4] = '{320, 1500, 320, 1000};
+    logic [7:0] window_status[4] = '{8'h3F, 8'h43, 8'h3F, 8'h43};
 
     tap_reset_by_tms();
     small_query(6);
@@ -1894,23 +1906,18 @@ module hacc_tb;
     small_query(6);
 
     // faults at the last address of a slice bank and of a spill bank
-    mbist_fault_run("slice2", 127, 37, 8'h13);
-    mbist_fault_run("spill", 255, 5, 8'h43);
-    mbist_fault_run("slice", 77, 50, 8'h3F);
-    mbist_fault_run("spill", 100, 63, 8'h43);
+    foreach (fault_where[i])
+      mbist_fault_run(fault_where[i], fault_address[i], fault_bit[i], fault_status[i]);
 
     // Address order: every slice reads line 0 expecting 0 right after the
     // first element, and the spill banks read word 255 expecting 0 first in
     // the fourth element (5 x 256 cycles in), later reads of these words
-    // falling outside the windows.
-    mbist_window_run("slice", 0, 0, 320, 8'h3F);
-    mbist_window_run("spill", 255, 1100, 1500, 8'h43);
-
-    // Word 1 is read by the ascending elements in the first 320 cycles of
-    // the slices' run and the first 1,000 of the spill banks' run, and by the
-    // descending ones only after that, so a walk that skips it is caught.
-    mbist_window_run("slice", 1, 0, 320, 8'h3F);
-    mbist_window_run("spill", 1, 0, 1000, 8'h43);
+    // falling outside the windows. Word 1 is read by the ascending elements
+    // in the first 320 cycles of the slices' run and the first 1,000 of the
+    // spill banks' run, and by the descending ones only after that, so a
+    // walk that skips it is caught.
+    foreach (window_where[i])
+      mbist_window_run(window_where[i], window_address[i], window_from[i], window_to[i], window_status[i]);
     small_query(6);
 
     // trst_n alone in mid-run stops it, and the slices clear before traffic
@@ -1944,27 +1951,25 @@ module hacc_tb;
     wait_ready(600, waited);
 
     // rst_n early, midway and late in a run, short and long
-    mbist_reset_in_run(100, 8);
-    mbist_reset_in_run(100, 48);
-    mbist_reset_in_run(1200, 24);
-    mbist_reset_in_run(2300, 8);
-    mbist_reset_in_run(2300, 48);
+    foreach (into_run[i])
+      mbist_reset_in_run(into_run[i], reset_length[i]);
     small_query(6);
 
-    // start set 40 cycles before rst_n ends, then cleared and set again
-    mbist_start_across_reset(40.0, 8'h81);
-    if (hacc_bench_pkg::done_probe_on && hacc_bench_pkg::done_after_release >= 0)
-      $display("FIGURE mbist_reset_refusal_cycles %0d", hacc_bench_pkg::done_after_release);
-    mbist_clean_run("on the run after a start refused at reset");
-
-    // start update swept across the release in quarter cycles, then into
-    // the clear and past it
+    // Start set 40 cycles before rst_n ends, then cleared and set again.
+    // Then the start update swept across the release in quarter cycles,
+    // then into the clear and past it.
+    leads.push_back(40.0);
     for (int quarter = 20; quarter >= -20; quarter--)
-      mbist_start_across_reset(quarter / 4.0, 8'h81);
-    mbist_start_across_reset(-20.0, 8'h81);
-    mbist_start_across_reset(-60.0, 8'h81);
-    mbist_start_across_reset(-100.0, 8'h81);
-    mbist_start_across_reset(-200.0, 8'h01);
+      leads.push_back(quarter / 4.0);
+    leads = {leads, -20.0, -60.0, -100.0, -200.0};
+    foreach (leads[i]) begin
+      mbist_start_across_reset(leads[i], leads[i] > -200.0 ? 8'h81 : 8'h01);
+      if (i == 0) begin
+        if (hacc_bench_pkg::done_probe_on && hacc_bench_pkg::done_after_release >= 0)
+          $display("FIGURE mbist_reset_refusal_cycles %0d", hacc_bench_pkg::done_after_release);
+        mbist_clean_run("on the run after a start refused at reset");
+      end
+    end
     small_query(6);
 
     // a start in mid-query is refused and changes nothing
@@ -2230,6 +2235,19 @@ module hacc_tb;
       fail($sformatf("%s: MBIST_STATUS %h after start was cleared", what, status));
   endtask
 
+  // cases of tap_capture_reset, run from one call site
+  logic [7:0] capture_results[$];
+  real capture_leads[$];
+  int capture_lengths[$];
+  bit capture_exact[$];
+
+  function automatic void add_capture_case(logic [7:0] result, real ahead_ns, int length, bit exact);
+    capture_results.push_back(result);
+    capture_leads.push_back(ahead_ns);
+    capture_lengths.push_back(length);
+    capture_exact.push_back(exact);
+  endfunction
+
   task automatic test_tap();
     logic [3:0] captured;
     logic [63:0] data;
@@ -2285,17 +2303,19 @@ module hacc_tb;
 
     tap_refusal_figure();
 
-    // rst_n around the capture of a refusal and of a failing run's result
+    // rst_n around the capture of a refusal and of a failing run's result,
+    // then the same mid-cycle on the third, fourth and fifth TCK edges after
+    // the fall, where the captured value is exact
     for (int step = 0; step < 20; step++)
-      tap_capture_reset(8'h81, 1.0 + 3.0 * step, 8 + 16 * (step % 3));
+      add_capture_case(8'h81, 1.0 + 3.0 * step, 8 + 16 * (step % 3), 1'b0);
     for (int step = 0; step < 12; step++)
-      tap_capture_reset(8'h13, 1.0 + 5.0 * step, 8 + 16 * (step % 3));
-
-    // the same, mid-cycle on the third, fourth and fifth TCK edges after the fall
+      add_capture_case(8'h13, 1.0 + 5.0 * step, 8 + 16 * (step % 3), 1'b0);
     for (int step = 0; step < 3; step++) begin
-      tap_capture_reset(8'h81, 50.0 + 20.0 * step, 8 + 16 * step, 1'b1);
-      tap_capture_reset(8'h13, 50.0 + 20.0 * step, 8 + 16 * step, 1'b1);
+      add_capture_case(8'h81, 50.0 + 20.0 * step, 8 + 16 * step, 1'b1);
+      add_capture_case(8'h13, 50.0 + 20.0 * step, 8 + 16 * step, 1'b1);
     end
+    foreach (capture_results[i])
+      tap_capture_reset(capture_results[i], capture_leads[i], capture_lengths[i], capture_exact[i]);
 
     // short rst_n after clean runs, at four phases of TCK
     for (int phase = 0; phase < 16; phase += 5)
