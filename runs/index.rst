@@ -610,3 +610,25 @@ probe.
      - 
      - 0 (on an earlier ECO layout)
      - 4,969.2
+   * - :doc:`bench`, MBIST across rst_n: each new check on the RTL before
+       and after the mend (simulator runs)
+     - 36c194a
+     - hacc_top
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`release`, release 1.3.2, ``make signoff SIGNOFF_FLAGS=--release``
+       from a clean checkout
+     - 36c194a
+     - both
+     - sign-off
+     - +45.9 (top), +98.0 (partition)
+     - 0
+     - +5.9 (top), +15.8 (partition)
+     - 
+     - 0
+     - 4,931.4 top, 893.9 partition

@@ -1,6 +1,69 @@
 Releases
 ========
 
+Release 1.3.2
+-------------
+
+Commit 36c194a. Release 1.3.2 mends two faults of the test controllers
+across ``rst_n`` (runs/bench.rst, MBIST across rst_n) and lays the top out
+again from its RTL with the committed flow, with no ECO. The sequencer
+refuses a start bit that is high when ``rst_n`` ends, the TAP takes fail
+and refused into its own registers with the synchronized done, and done
+rises again only once the TAP has seen it low. The partition's RTL,
+constraints and flow are release 1.3.1's. The top's figures were recorded
+with ``--record --only`` of the checks that make them (lock, size,
+placement, routing, slack, exceptions, constrained, sdc and bench, and
+bench at the partition for the bench's new figure) on the working build of
+36c194a's inputs. The top's power figure of the record stays release
+1.3.1's (117.714 mW), because the top's power check counts each partition
+with the partition's whole sign-off run, which had not finished when the
+record was taken; a partial run of the top gave 20.24 mW, its own part
+alone. A clean checkout of 36c194a, with an empty build folder linked under
+/var/cache and an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--release``
+once: ``make signoff: PASS`` in 241 min, beside other runs on the machine (CI and sign-off runs of the working tree among them). That
+checkout has no copy of the specification's lock beside it, so sign-off's
+lock check was not applicable there; run in the working tree it passes at
+both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - sign-off of hacc_slice
+     - SIGNOFF PASS, 28 checks, record 17 of 17; power 24.35 mW, setup
+       +98.0 ps, hold +15.8 ps (all equal to the record); mutants 30 of 30
+       and 18 of 20; coverage 100% of lines and branches; gatesim 24 of 24
+   * - sign-off of hacc_top
+     - SIGNOFF PASS, 30 checks, record 18 of 18; block power 117.64 mW
+       (recorded 117.71), setup +45.9 ps (func SS), hold +5.9 ps (func FF);
+       crossings 11 of 11 with the TAP's sample of done as a synchroniser;
+       IR 1.35% VDD and 1.14% VSS; mutants 29 of 30 and 20 of 20 (the
+       survivor is 27, the spill arbiter's pointer); gatesim 24 of 24
+   * - flat timing, both levels' netlists
+     - every mode at SS and FF at or above zero: func setup +38.7 ps (SS),
+       hold +6.4 ps (FF); shift and capture setup +158.9 ps, hold +6.4 ps
+   * - cell mix and hold buffers
+     - SLVT 11.21% of the partition's cells, 0% of the top's, 5.22% of the
+       whole; hold buffers 4.74%, 3.75% and 4.17% of the logic area
+   * - shift phases at the flops
+     - passed against the 1.6 ns floor: the closest pair is phase 1 to
+       phase 2, 1,623.9 ps at SS and 1,827.7 ps at FF
+   * - inputs on nets built on purpose
+     - passed: 12,845 inputs on 5,126 dont-touch nets, worst 219.6 ps at SS
+       against 288 ps
+   * - routed floorplan
+     - passed: outline 2.50:1, channels 11.95 um, 8 chains of 793 to 794
+       scan flops at the top and 94 to 95 in the partition
+   * - hand-off views, timing reports, IR at the shift workload by the
+       project's script and by sign-off, scan shift, four-state reset,
+       capture, MBIST and TAP simulations of the final netlists
+     - every step passed; IR at the shift workload by sign-off: top 61.7
+       mW, 0.76% VDD and 0.64% VSS, partition 13.78 mW, 0.04% a rail; by
+       the project's script 60.98 mW, 0.445% VDD and 0.403% VSS across both
+       levels; the TAP bench of the final netlist refuses a start held
+       across ``rst_n`` in a run (8'h81)
+
 Release 1.3.1
 -------------
 
