@@ -433,10 +433,12 @@ Resets
        reset value; postings in flight are lost; each slice then clears its
        128 lines, and ``post_ready`` stays low until all four are clear
        (at most 132 cycles after ``rst_n`` is released). A running MBIST
-       stops. The TAP is untouched. An
-       MBIST start bit that is high when ``rst_n`` ends, whether set before
-       or during the reset, starts no run and is refused, so MBIST_STATUS
-       reads 8'h81 until the start bit is cleared
+       stops. The TAP is untouched. An MBIST start bit that is high when
+       ``rst_n`` ends, whether set before or during the reset, starts no
+       run and is refused. MBIST_STATUS reads 8'h81 in every Capture-DR at
+       the ninth rising edge of ``tck`` after the release or later, until
+       the start bit is cleared. A capture before that edge can return the
+       result shown before the reset, or 8'h00
    * - ``trst_n``
      - 1 ``tck`` cycle
      - the TAP returns to Test-Logic-Reset with IDCODE in the instruction
@@ -503,8 +505,19 @@ Otherwise the start is refused: done and refused rise, fail stays 0, and
 nothing else changes. Done of a refused start reads 1 in any Capture-DR of
 MBIST_STATUS that comes 6 or more ``tck`` cycles after the Update-DR that set
 the start bit (at 50 MHz), so the first status scan, whose instruction scan
-alone puts Capture-DR 11 cycles after that Update-DR, already shows it. A
-start bit that is high when ``rst_n`` ends is refused in the same way. A run tests every macro with a March C- algorithm, at speed
+alone puts Capture-DR 11 cycles after that Update-DR, already shows it.
+
+A start bit that is high when ``rst_n`` ends is refused in the same way, but
+the TAP learns of the reset only by sampling done on ``tck`` edges. With
+``tck`` at 50 MHz, MBIST_STATUS reads 8'h81 in every Capture-DR at the ninth
+rising edge of ``tck`` after the release of ``rst_n`` or later, whether or not
+``tck`` ran during the reset. A capture before that edge can return the
+result shown before the reset, or 8'h00. For example, with ``tck`` stopped
+through the reset and the instruction register left at MBIST_STATUS, a status
+scan that starts at once captures on the third edge and reads the earlier
+result, and the next scan reads 8'h81.
+
+A run tests every macro with a March C- algorithm, at speed
 on ``clk`` in functional mode, and done rises at the sequencer at most 2,575
 cycles after the start bit is set. While it runs ``post_ready`` is low. At its
 end, or when start falls before the end, the slices clear their tables and

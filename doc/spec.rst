@@ -428,8 +428,10 @@ While ``rst_n`` is low, ``post_ready`` and ``cand_valid`` are low. In the
 first cycle after it rises they are still low, because the synchronizers hold
 reset for two more edges and the clear then follows. An MBIST start bit held
 high across ``rst_n`` does not start a new run, because an engine re-arms only
-after it has seen start low. The sequencer refuses such a start instead, as
-soon as the reset ends, so that the host polling MBIST_STATUS sees done.
+after it has seen start low. The sequencer refuses such a start instead, so
+that the host polling MBIST_STATUS sees done. It raises done for the refusal
+once the reset has ended and the TAP has seen done low, as the section Scan,
+MBIST and the TAP explains.
 
 ``trst_n`` clears the TAP's flops asynchronously. The TAP is in
 Test-Logic-Reset, with IDCODE selected and the MBIST start bit low, as soon as
@@ -503,6 +505,16 @@ The TAP sends its latest sample of done back through a synchronizer, and the
 sequencer raises done only while that sample is low. A done that falls for a
 few ``clk`` cycles in a short reset therefore still reaches the TAP as a new
 result.
+
+The TAP learns of a reset only from these samples, so right after ``rst_n``
+its status can still show the result from before. Take ``tck`` stopped
+through the reset. On the first two rising edges after the release the
+synchronizer takes done low, and the third puts the low into the samples,
+which clears the status. Within a few ``clk`` cycles the sequencer raises
+done with refused. The synchronizer and the three samples take it on edges 4
+to 8, so a Capture-DR on the ninth edge or later reads 8'h81. Where ``tck``
+runs during the reset some of these edges fall inside it, and the refusal
+shows sooner.
 
 Floorplan
 ---------

@@ -605,3 +605,16 @@ bench's files, ``tests/cases/mbist/hacc_mbist_done_probe.sv``, gives 4
 ``clk`` edges from the release of ``rst_n`` to done for a start held high.
 In this bench no status read ever came back 00 in the window where the
 status may be 00, so that branch of the check has not run.
+
+The documents of the mend first said that MBIST_STATUS reads 8'h81 as soon
+as a reset with the start held high ends. That is false for the first reads
+after the release. The TAP learns of the reset only by sampling done on
+``tck`` edges, so with ``tck`` stopped through the reset a status scan that
+starts at once captures on the third edge and reads the result from before
+the reset, captures on edges 4 to 8 read 8'h00, and 8'h81 stands from the
+ninth edge on. The Interface document (Resets, Test access port) now says
+so, with the derivation in the Specification (Scan, MBIST and the TAP).
+The edge is derived from the RTL, and no run was made for it. The bench's
+cases above either read the status long after the release, with ``tck``
+running, or accept 01 and 00 before 81, so none of them captures at that
+edge.

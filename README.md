@@ -23,9 +23,10 @@ alone is asserted while the TAP goes on working, and lays the top out again
 from its RTL with the committed flow:
 
 - An MBIST start bit that is high when `rst_n` ends, whether set before or
-  during the reset, is refused, and MBIST_STATUS reads 8'h81 until the
-  start bit is cleared. Before, such a start was neither run nor refused,
-  and the status read 8'h00 for as long as the host polled.
+  during the reset, is refused, and MBIST_STATUS shows the refusal (8'h81)
+  until the start bit is cleared, from the `tck` edge that the Interface
+  document gives (section Resets). Before, such a start was neither run
+  nor refused, and the status read 8'h00 for as long as the host polled.
 - The TAP takes fail and refused into its own registers on the first
   synchronized sample of done and shows done only after two more samples,
   and the sequencer raises done again only once the TAP has seen it low.
@@ -137,6 +138,12 @@ partition into 0.30, 0.34 and 0.75 mW.
   lost candidate beats in the netlist simulations, although the project's
   own comparison over 4,096 random patterns found its logic equal to the
   synthesized netlist; the cause was not found.
+- The ninth rising edge of `tck` after `rst_n`, from which MBIST_STATUS
+  shows the refusal of a start held across the reset, is derived from the
+  RTL (Specification, section Scan, MBIST and the TAP). The bench's cases
+  require 8'h81 within one to four status reads after the reset, by case,
+  and accept the earlier result or 8'h00 before it. No case captures at
+  that edge.
 - The TAP's status is safe against a reset only up to the synchronizer's
   own risk: a reset whose clear of done meets a `tck` edge inside the first
   flop's aperture can still let the TAP take bits that are changing. The
