@@ -513,8 +513,8 @@ synchronizer takes done low, and the third puts the low into the samples,
 which clears the status. Within a few ``clk`` cycles the sequencer raises
 done with refused. The synchronizer and the three samples take it on edges 4
 to 8, so a Capture-DR on the ninth edge or later reads 8'h81. Where ``tck``
-runs during the reset some of these edges fall inside it, and the refusal
-shows sooner.
+runs during the reset, the edges that fall inside it already take done low,
+and the refusal shows sooner.
 
 Floorplan
 ---------
